@@ -1,0 +1,19 @@
+module tpr_sram (
+    input  wire         clk,
+    input  wire         ce,
+    input  wire         we,
+    input  wire [7:0]   addr,
+    input  wire [255:0] wd,
+    output wire [255:0] rd
+);
+
+    fakeram7_256x256 u_macro (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wd),
+        .rd_out  (rd)
+    );
+
+endmodule
