@@ -389,11 +389,13 @@ A BIST request comes from a BIST-start packet or from a rising edge of ``tst_bis
 ``tst_bist_done`` falls in the cycle after a request is accepted (taken or latched).
 BIST runs on all 19 macros in parallel, whatever the slot count:
 
-#. March C- with a solid background of zeros: {both(w D); up(r D, w ~D); up(r ~D, w D); down(r D, w ~D); down(r ~D, w D); both(r D)}, 2,560 operations.
+#. March C- with a solid background of zeros: {up(w D); up(r D, w ~D); up(r ~D, w D); down(r D, w ~D); down(r ~D, w D); up(r D)}, 2,560 operations.
+   The first and last elements, whose order March C- leaves free, run in ascending row order.
 #. The same with a checkerboard background: bit j of row a is a[0] XOR j[0].
 #. The address-decoder pass: for each row a in ascending order, w(a, D), then w(a XOR 2^i, ~D) for i = 0..7, then r(a) expecting D, with D solid zeros; 2,560 operations.
 
-Each macro has a sticky fail bit and keeps the first failing row.
+Each macro has a sticky fail bit and keeps the first failing row, the row of its first read in time that differs from the expected word.
+The first failing row of a macro that has not failed reads 0.
 ``tst_bist_done`` rises when BIST ends and stays high until the next request is accepted.
 ``tst_bist_fail`` is high while ``tst_bist_done`` is high and some macro's fail bit is set.
 BIST takes at most 12,000 cycles from the accepted request to ``tst_bist_done``.
