@@ -1,0 +1,29 @@
+module fakeram7_256x256 (
+    rd_out,
+    addr_in,
+    we_in,
+    wd_in,
+    clk,
+    ce_in
+);
+
+    output reg [255:0] rd_out;
+    input      [7:0]   addr_in;
+    input              we_in;
+    input      [255:0] wd_in;
+    input              clk;
+    input              ce_in;
+
+    reg [255:0] mem [0:255];
+
+    // unlike the kit's model, a write replaces the row, and rd_out holds while ce_in is low
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule
