@@ -43,7 +43,7 @@
   "model": "model/tpr_model.py",
   "macros": ["fakeram7_256x256"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/woad_tpr.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": "bench_prior_latency_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,173 @@
+Woad-TPR timing constraints
+===========================
+
+``woad_tpr`` has one clock, ``clk``, and is timed flat in four modes.
+Each mode has its own SDC file, which creates the clock and sets the test pins by case analysis.
+It then reads ``constraints/common.sdc`` for what every mode shares: uncertainty, derates, drivers, loads and port budgets.
+Times are in ps and capacitances in fF, the units of the ASAP7 Liberty files.
+The figures come from the specification's limits, which sign-off holds the SDC to.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - ``clk`` period
+     - ``tst_mode``
+     - ``tst_scan_en``
+     - Timed
+   * - func
+     - ``constraints/func.sdc``
+     - 943 ps
+     - 0
+     - 0
+     - functional paths, macros enabled
+   * - bist
+     - ``constraints/bist.sdc``
+     - 943 ps
+     - 0
+     - 0
+     - the same paths as func; the mode of the power and IR-drop analysis, with the BIST workload
+   * - shift
+     - ``constraints/shift.sdc``
+     - 10,000 ps
+     - 1
+     - 1
+     - scan chains, macros disabled, clock gates forced open
+   * - capture
+     - ``constraints/capture.sdc``
+     - 10,000 ps
+     - 1
+     - 0
+     - functional paths at the test clock, macros disabled
+
+func and bist constrain the same logic, because memory BIST runs at speed through the collars' registers on the functional paths.
+They differ only in the workload that sign-off simulates for power.
+
+Clock
+-----
+
+``clk`` is created on its port with a rising edge at 0 and a 50% duty cycle.
+The clock is ideal in the SDC, and the timer propagates it through the built tree.
+Insertion delay and skew are limits of the clock tree, not of the SDC.
+
+Uncertainty is 28 ps for setup and 8 ps for hold in every mode.
+It covers jitter and margin only, since the tree's skew is timed from the layout.
+
+Derates
+-------
+
+Every cell and net delay is derated by 5% on clock and data paths, 0.95 early and 1.05 late.
+The fakeram7_256x256 macros have only a typical Liberty view, so their cell delays are derated by 10% instead (0.90 early, 1.10 late).
+The 218 ps read access therefore counts as 240 ps for setup and 196 ps for hold.
+The macros' setup and hold checks of 50 ps are taken from the Liberty file as given.
+
+Ports
+-----
+
+Every input, ``clk`` included, is driven by a BUFx4_ASAP7_75t_R, and every output has a load of 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Input delay, max and min
+     - Output delay, max and min
+     - Source
+   * - ``rst_n``, ``rc_in_valid``, ``rc_in_last``, ``rc_in_data``, ``rc_out_ready``
+     - west
+     - 380 ps, 0 ps
+     -
+     - read channel
+   * - ``rc_in_ready``, ``rc_out_valid``, ``rc_out_last``, ``rc_out_data``
+     - west
+     -
+     - 380 ps, 0 ps
+     - read channel
+   * - ``bm_tvalid``, ``bm_tlast``, ``bm_tuser``, ``bm_tdata``
+     - north
+     - 470 ps, 0 ps
+     -
+     - buffer manager, across the die
+   * - ``bm_tready``
+     - north
+     -
+     - 470 ps, 0 ps
+     - buffer manager
+   * - ``tst_mode``, ``tst_scan_en``, ``tst_scan_in``, ``tst_bist_start``
+     - south
+     - 470 ps, 0 ps
+     -
+     - tester
+   * - ``tst_scan_out``, ``tst_bist_done``, ``tst_bist_fail``
+     - south
+     -
+     - 470 ps, 0 ps
+     - tester
+
+The read channel and the buffer manager are balanced to the same clock insertion delay as the block.
+The port delays therefore count from the mean clock arrival at the block's registers, not from the clock port.
+The command ``at_mean_arrival clk`` of the sign-off tool's Tcl helper gives ``-clock clk`` before the clock tree is built.
+Once ``clock_tree_built`` is 1 it also gives ``-reference_pin``, the clock pin of the register nearest the mean arrival at every corner.
+Case analysis and the loads must be set before it is called, since both change the arrivals that it reads.
+
+Sign-off reads the helper before every SDC.
+Any other session must name the helper's file in the environment variable ``SIGNOFF_SDC_TCL``, which ``constraints/common.sdc`` and ``constraints/flow.sdc`` then source.
+The file is ``sdc.tcl`` in the folder above the ``bin`` folder of the ``signoff`` command.
+
+``tst_scan_in`` and ``tst_scan_out`` are declared in the RTL, with the outputs tied low, and rewired to the scan chains in layout.
+They are constrained like the other test pins from the start.
+
+Case analysis
+-------------
+
+Case analysis on ``tst_mode`` and ``tst_scan_en`` is the only kind of exception in the sign-off SDC.
+There is no false path, multicycle path, maximum delay or disabled arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setting
+     - Reason
+   * - func
+     - ``tst_mode`` 0, ``tst_scan_en`` 0
+     - the memories stay enabled and every scan multiplexer selects its data input
+   * - bist
+     - ``tst_mode`` 0, ``tst_scan_en`` 0
+     - BIST runs at speed on the functional paths, with the scan controls inactive
+   * - shift
+     - ``tst_mode`` 1, ``tst_scan_en`` 1
+     - the memories are disabled, the scan multiplexers select the chains, and the clock gates are forced open
+   * - capture
+     - ``tst_mode`` 1, ``tst_scan_en`` 0
+     - the memories are disabled and every scan multiplexer selects its data input
+
+Since both pins are held in every mode, no sign-off mode times a change of ``tst_mode`` or ``tst_scan_en`` itself.
+
+Flow constraints
+----------------
+
+``constraints/flow.sdc`` constrains placement, clock tree synthesis and timing repair.
+It has the clock of func (943 ps) and the same uncertainty, derates, drivers, loads and port budgets as ``constraints/common.sdc``.
+It leaves ``tst_mode`` and ``tst_scan_en`` free, so that both the functional and the scan inputs of every flop are timed and the shift paths get hold repair.
+
+Paths from ``tst_mode`` and ``tst_scan_en`` get ten cycles for setup, with the hold check kept at the launch edge (multicycle 10 and 9).
+Both pins change only between cycles of the 100 MHz test clock, and without this the repair would buffer the scan-enable net of every flop to a 943 ps budget.
+
+The flow must keep to these rules when it reads the file:
+
+* The file sources no other project file, because OpenROAD-flow-scripts reads a copy of it in its results folder.
+  Its first line holds ``-period 943``, from which the flow takes the clock period for synthesis.
+* ``SIGNOFF_SDC_TCL`` names the helper's file, in every stage that reads the SDC.
+* The Liberty of fakeram7_256x256 is loaded before the SDC, so that its derate finds the cell.
+  It is loaded after a standard-cell Liberty, because the first one read sets the units of the SDC and the macro's file is in ns and pF.
+* Before the clock tree, ``clock_tree_built`` is unset or 0, and the port delays count from the ideal clock.
+* After the clock tree, the flow sets the global ``clock_tree_built`` to 1 and sources ``constraints/flow.sdc`` again, ahead of timing repair.
+  The port delays then count from the mean register arrival, as in sign-off.
+  With OpenROAD-flow-scripts this is ``SKIP_CTS_REPAIR_TIMING = 1`` and a ``POST_CTS_TCL`` that sets the variable, sources the file, repairs timing and places again.
+* Every port that the file names exists from synthesis on, so no second SDC is needed after scan stitching.

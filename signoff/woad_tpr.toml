@@ -1,0 +1,48 @@
+include = "signoff/woad_tpr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/woad_tpr/1_synth.v"
+odb = "build/woad_tpr/final.odb"
+gds = "build/woad_tpr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[inserted]]
+ports = ["tst_scan_in*", "tst_scan_out*"]
+hold = { tst_scan_en = 0 }
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after global placement, so the synthesised netlist has no scan path"
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[power]
+workload = "test=bist"
+
+[[fault]]
+patch = "tests/faults/stuck_cell.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/alias_rows.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/idle_bank_cell.patch"
+fails = "bench"
