@@ -329,7 +329,10 @@ What each state takes:
      - waits
 
 A latched BIST request runs as soon as the engine returns to IDLE, before any beat of a new pass is taken.
+A request accepted while BIST runs keeps ``tst_bist_done`` low at the end of that run, and runs next.
 A configuration read waits at its header while an earlier response has not yet gone out.
+The ingress takes packets in order, so a read that follows a held packet waits with it.
+Slot 0's prior packet can start in RUNNING, during the final set-1 phase, since it trails the message writes.
 
 Configuration registers
 -----------------------
