@@ -332,6 +332,10 @@ A latched BIST request runs as soon as the engine returns to IDLE, before any be
 A request accepted while BIST runs keeps ``tst_bist_done`` low at the end of that run, and runs next.
 A configuration read waits at its header while an earlier response has not yet gone out.
 The ingress takes packets in order, so a read that follows a held packet waits with it.
+A BIST-start packet that waited at its header and a syndrome beat of the next pass can meet in the first IDLE cycle.
+The order is then free: if the syndrome beat is taken first, the engine enters LOADING, the packet is consumed and latched there, and BIST runs after that pass.
+A parameter write taken in LOADING clears the slots' loaded flags, so a write sent right behind a pass's last LLR packet makes that pass wait for its LLRs again.
+The read channel therefore sends the next pass's parameter write only once STATUS shows RUNNING or later.
 Slot 0's prior packet can start in RUNNING, during the final set-1 phase, since it trails the message writes.
 
 Configuration registers

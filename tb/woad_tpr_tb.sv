@@ -100,31 +100,31 @@ module woad_tpr_tb;
 
   class Bench;
 
-      // port values: sampled outputs and driven inputs
-      logic rst_n = 1'b0;
-      logic rst_n_request = 1'b0;
-      logic bist_pin_request = 1'b0;
-      logic rc_in_valid = 1'b0;
-      logic [63:0] rc_in_data = '0;
-      logic rc_in_last = 1'b0;
-      logic rc_out_ready = 1'b0;
-      logic bm_tvalid = 1'b0;
-      logic [63:0] bm_tdata = '0;
-      logic bm_tlast = 1'b0;
-      logic bm_tuser = 1'b0;
-      logic tst_bist_start = 1'b0;
-      logic rc_in_ready = 1'b0;
-      logic rc_out_valid = 1'b0;
-      logic [63:0] rc_out_data = '0;
-      logic rc_out_last = 1'b0;
-      logic bm_tready = 1'b0;
-      logic [15:0] tst_scan_out = '0;
-      logic tst_bist_done = 1'b0;
-      logic tst_bist_fail = 1'b0;
-      longint cycle = 0;
-      longint pin_cycle = -1;
-      real period_ns = 0.943;
-      event tick;
+    // port values
+    logic rst_n = 1'b0;
+    logic rst_n_request = 1'b0;
+    logic bist_pin_request = 1'b0;
+    logic rc_in_valid = 1'b0;
+    logic [63:0] rc_in_data = '0;
+    logic rc_in_last = 1'b0;
+    logic rc_out_ready = 1'b0;
+    logic bm_tvalid = 1'b0;
+    logic [63:0] bm_tdata = '0;
+    logic bm_tlast = 1'b0;
+    logic bm_tuser = 1'b0;
+    logic tst_bist_start = 1'b0;
+    logic rc_in_ready = 1'b0;
+    logic rc_out_valid = 1'b0;
+    logic [63:0] rc_out_data = '0;
+    logic rc_out_last = 1'b0;
+    logic bm_tready = 1'b0;
+    logic [15:0] tst_scan_out = '0;
+    logic tst_bist_done = 1'b0;
+    logic tst_bist_fail = 1'b0;
+    longint cycle = 0;
+    longint pin_cycle = -1;
+    real period_ns = 0.943;
+    event tick;
 
     // run state
     string test_name = "";
@@ -133,7 +133,7 @@ module woad_tpr_tb;
     longint watchdog_cycles = 100000;
     logic [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
     logic header_noise = 1'b0;
-  
+
     function void fail(input string message);
       errors++;
       if (errors <= MAX_ERRORS) $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -148,7 +148,6 @@ module woad_tpr_tb;
       $display("BENCH FAIL: test %s stopped with %0d errors", test_name, errors);
       $finish;
     endfunction
-
 
     function logic [63:0] random_word();
       random_state = random_state ^ (random_state << 13);
@@ -910,7 +909,7 @@ module woad_tpr_tb;
       check_status(STATE_IDLE, status_after, ALL, $sformatf("after pass %0d", pass));
     endtask
 
-    // reset of RESET_CYCLES cycles; offer_rc 1 offers a PARAM read, 2 a BIST-start packet; offer_case >= 0 offers its syndromes
+    // sources and expectations are dropped when rst_n falls
     function void flush();
       rcin_queue.delete();
       rcin_presenting = 1'b0;
