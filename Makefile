@@ -1,0 +1,111 @@
+BUILD_DIR ?= build/woad_tpr
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SDC_FILE ?= constraints/flow.sdc
+THREADS := 8
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the OpenROAD-flow-scripts flow folder)
+endif
+
+# the flow SDC takes its port budgets from the sign-off's own procedures
+SIGNOFF_SDC_TCL ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/../sdc.tcl)
+
+export FLOW_HOME SIGNOFF_SDC_TCL
+
+# KLayout's Python module draws the placement picture
+PYTHON_EXE ?= python3
+
+export BUILD_DIR := $(abspath $(BUILD_DIR))
+export SDC_FILE := $(abspath $(SDC_FILE))
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/woad_tpr/base
+ORFS_REPORTS := $(BUILD_DIR)/orfs/reports/asap7/woad_tpr/base
+
+# SDF* and ICG* are the platform's own; DFFHQx4 has no scan twin
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+.DELETE_ON_ERROR:
+
+.PHONY: all synth count floorplan pdn scan_swap place check clean FORCE
+all: place check
+
+synth: $(BUILD_DIR)/1_synth.v
+count: $(BUILD_DIR)/cells.rpt
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+scan_swap: $(BUILD_DIR)/4_scan.odb
+place: $(BUILD_DIR)/5_place.odb
+
+# a stage's stamp is rewritten only when its inputs' content changes, so a
+# stage is redone on a change of content and never on a change of date
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# runs a stage, keeps its log and adds its run time to times.txt
+define run
+	@mkdir -p $(BUILD_DIR)
+	@echo "$(1): log in $(BUILD_DIR)/$(1).log"
+	@start=$$(date +%s); \
+	( $(2) ) > $(BUILD_DIR)/$(1).log 2>&1 || { tail -n 30 $(BUILD_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/times.txt
+endef
+
+$(BUILD_DIR)/stamp/synth: $(RTL_FILES) flow/config.mk $(SDC_FILE) FORCE
+	$(call stamp,$(DONT_USE_CELLS))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/stamp/synth
+	rm -rf $(BUILD_DIR)/orfs
+	$(call run,synth,$(MAKE) -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(abspath flow/config.mk) \
+		WORK_HOME=$(BUILD_DIR)/orfs \
+		VERILOG_FILES="$(abspath $(RTL_FILES))" \
+		SDC_FILE=$(SDC_FILE) \
+		DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+		NUM_CORES=$(THREADS) synth)
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD_DIR)/synth.rpt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+$(BUILD_DIR)/stamp/count: $(BUILD_DIR)/1_synth.v scripts/count_cells FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/cells.rpt: $(BUILD_DIR)/stamp/count
+	$(call run,count,scripts/count_cells $(BUILD_DIR)/1_synth.v $@)
+
+$(BUILD_DIR)/stamp/floorplan: $(BUILD_DIR)/1_synth.v flow/settings.tcl flow/floorplan.tcl FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/stamp/floorplan
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD_DIR)/stamp/pdn: $(BUILD_DIR)/2_floorplan.odb flow/settings.tcl flow/pdn.tcl FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/stamp/pdn
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD_DIR)/stamp/scan_swap: $(BUILD_DIR)/3_pdn.odb flow/settings.tcl flow/scan_swap.tcl FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/stamp/scan_swap
+	$(call run,scan_swap,$(OPENROAD) flow/scan_swap.tcl)
+
+$(BUILD_DIR)/stamp/place: $(BUILD_DIR)/4_scan.odb $(SDC_FILE) flow/settings.tcl flow/place.tcl FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/stamp/place
+	$(call run,place,$(OPENROAD) flow/place.tcl)
+	$(PYTHON_EXE) scripts/placement_image.py $(BUILD_DIR)/place_boxes.txt $(BUILD_DIR)/place.png
+
+check: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/cells.rpt
+	scripts/utilisation $(BUILD_DIR)/5_place.odb
+	scripts/slvt_share $(BUILD_DIR)/5_place.odb
+	scripts/check_floorplan $(BUILD_DIR)/5_place.odb
+
+clean:
+	rm -rf build/woad_tpr
+
+FORCE:

@@ -1,0 +1,331 @@
+Woad-TPR floorplan
+==================
+
+``woad_tpr`` is one flat block of 449.280 x 280.800 um, an outline of 1.6:1 with its long side east-west.
+Its 19 macros stand in seven columns, and the standard cells fill the west strip, the three bank spines and the hub between them.
+The floorplan is made by ``flow/floorplan.tcl`` and the power grid by ``flow/pdn.tcl``, from the settings in ``flow/settings.tcl``.
+Every figure below comes from the first run on the synthesised netlist at 32 lanes (``build/woad_tpr/floorplan.rpt`` and ``pdn.rpt``).
+
+Size
+----
+
+The core is sized so that the macros and the routed standard cells fill 53% of it.
+Scan flops, the clock tree, taps and timing repair add 8 to 24% to the synthesised cell area, so the synthesised area is grown by 1.25 before it is divided:
+
+.. math::
+
+   A_{core} = \frac{A_{macros} + 1.25 \, A_{cells}}{0.53}
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - macro area, 19 x 33.25 x 84 um
+     - 53,067.0 um2
+   * - synthesised standard-cell area
+     - 9,324.1 um2
+   * - core area from the formula
+     - 122,117.1 um2
+   * - core margin on each side
+     - 2.16 um
+   * - die, W = 1.6 H
+     - 449.280 x 280.800 um
+   * - core
+     - (2.160, 2.160) to (447.120, 278.640), 444.960 x 276.480 um, 123,022.5 um2
+   * - utilisation after placement (scripts/utilisation)
+     - 52.22%
+
+The die height solves (1.6 H - 2m)(H - 2m) = A_core for a margin m of 2.16 um.
+It is then rounded to 2.16 um, which is 8 rows of 0.27 um and 45 M4 tracks of 0.048 um, and the width to 0.432 um, which is 8 sites of 0.054 um and 9 M5 tracks.
+The rounding leaves the aspect at 1.6000 and the core 0.7% above the formula.
+The core holds a column of three macros (252 um) with 24 um to spare.
+
+The formula is applied again to each new netlist, so the outline follows the RTL.
+It will be derived again from the first routed run, whose cell area replaces 1.25 times the synthesised one.
+
+Columns
+-------
+
+From west to east the core holds the west strip, bank 0, bank 1, the hub and bank 2.
+A bank is a column of three macros facing east, a spine, and a column of three macros facing west, so that each macro's pins face its twin across the spine.
+Banks 0 and 1 stand back to back.
+The width that the six bank columns leave (245.46 um) is shared by the west strip, the three spines and the hub in the proportion 30:30:30:30:100 of their nominal widths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - West edge (um)
+     - Width (um)
+     - Contents
+   * - west strip
+     - 2.160
+     - 33.26
+     - ingress, egress, configuration, reset, clock entry
+   * - bank 0
+     - 35.424
+     - 99.78
+     - macros facing east, spine of 33.28 um, macros facing west
+   * - bank 1
+     - 135.216
+     - 99.78
+     - the same, abutting bank 0 (14 nm apart)
+   * - hub
+     - 234.994
+     - 111.47
+     - syndrome macro at the north edge, check-node array, sequencer, BIST controller
+   * - bank 2
+     - 346.464
+     - 99.78
+     - the same as bank 0, ending 0.878 um inside the core's east edge
+
+Macros
+------
+
+The macro's pins lie on its west edge in R0, on M4, with ``clk``, ``ce_in`` and ``we_in`` in the top 0.6 um.
+R0 faces the pins west and MY faces them east, and both keep ``clk`` at the top.
+The three stores of a bank are stacked LLR, m0 and m1 from north to south: the LLR macros and the syndrome macro touch the core's north edge, m1 its south edge, and m0 stands midway.
+Origins are on a grid of 0.432 um in x and 2.16 um in y, so the macro pins lie on M4 tracks.
+``flow/floorplan.tcl`` finds each macro by its master ``fakeram7_256x256`` and its hierarchical name, and stops unless all 19 are found and placed once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x1 (um)
+     - y1 (um)
+     - x2 (um)
+     - y2 (um)
+   * - u_bank0/u_llr0/u_sram/u_macro
+     - MY
+     - 35.424
+     - 194.400
+     - 68.674
+     - 278.400
+   * - u_bank0/u_llr1/u_sram/u_macro
+     - R0
+     - 101.952
+     - 194.400
+     - 135.202
+     - 278.400
+   * - u_bank0/u_m0_0/u_sram/u_macro
+     - MY
+     - 35.424
+     - 99.360
+     - 68.674
+     - 183.360
+   * - u_bank0/u_m0_1/u_sram/u_macro
+     - R0
+     - 101.952
+     - 99.360
+     - 135.202
+     - 183.360
+   * - u_bank0/u_m1_0/u_sram/u_macro
+     - MY
+     - 35.424
+     - 2.160
+     - 68.674
+     - 86.160
+   * - u_bank0/u_m1_1/u_sram/u_macro
+     - R0
+     - 101.952
+     - 2.160
+     - 135.202
+     - 86.160
+   * - u_bank1/u_llr0/u_sram/u_macro
+     - MY
+     - 135.216
+     - 194.400
+     - 168.466
+     - 278.400
+   * - u_bank1/u_llr1/u_sram/u_macro
+     - R0
+     - 201.744
+     - 194.400
+     - 234.994
+     - 278.400
+   * - u_bank1/u_m0_0/u_sram/u_macro
+     - MY
+     - 135.216
+     - 99.360
+     - 168.466
+     - 183.360
+   * - u_bank1/u_m0_1/u_sram/u_macro
+     - R0
+     - 201.744
+     - 99.360
+     - 234.994
+     - 183.360
+   * - u_bank1/u_m1_0/u_sram/u_macro
+     - MY
+     - 135.216
+     - 2.160
+     - 168.466
+     - 86.160
+   * - u_bank1/u_m1_1/u_sram/u_macro
+     - R0
+     - 201.744
+     - 2.160
+     - 234.994
+     - 86.160
+   * - u_bank2/u_llr0/u_sram/u_macro
+     - MY
+     - 346.464
+     - 194.400
+     - 379.714
+     - 278.400
+   * - u_bank2/u_llr1/u_sram/u_macro
+     - R0
+     - 412.992
+     - 194.400
+     - 446.242
+     - 278.400
+   * - u_bank2/u_m0_0/u_sram/u_macro
+     - MY
+     - 346.464
+     - 99.360
+     - 379.714
+     - 183.360
+   * - u_bank2/u_m0_1/u_sram/u_macro
+     - R0
+     - 412.992
+     - 99.360
+     - 446.242
+     - 183.360
+   * - u_bank2/u_m1_0/u_sram/u_macro
+     - MY
+     - 346.464
+     - 2.160
+     - 379.714
+     - 86.160
+   * - u_bank2/u_m1_1/u_sram/u_macro
+     - R0
+     - 412.992
+     - 2.160
+     - 446.242
+     - 86.160
+   * - u_syn/u_collar/u_sram/u_macro
+     - R0
+     - 274.320
+     - 194.400
+     - 307.570
+     - 278.400
+
+The syndrome macro is centred in the hub under the ``bm_t*`` pins, with its pins facing west into the hub.
+
+Keep-outs
+---------
+
+* No row lies within 2.16 um of a macro.
+  ``cut_rows`` removes them, so no cell and no tap is placed in a macro's halo.
+* A hard placement blockage covers each of the 12 gaps between stacked macros (11.04 um and 13.20 um high), 2.16 um wider than the macro on each side, and the rows inside it are removed.
+* A row shorter than 14 um is removed and covered by a blockage, because such rows get no tap.
+  The present floorplan has none, since every macro stands against the core's edge or its twin's back.
+
+Taps
+----
+
+``tapcell`` places ``TAPCELL_ASAP7_75t_L`` at both ends of every row and at most 25 um apart along it, against the kit's rule of a tap within 30 um of every cell.
+The run placed 14,666 tap and end cells (427.7 um2).
+
+Pins
+----
+
+Pins lie on the die edge and on tracks: M4 on the west edge, M5 on the north and south edges, 0.024 um wide and 0.192 um deep.
+The order is the one in the interface's section Test pins and pin order.
+``flow/floorplan.tcl`` stops if a port of that order is missing from the netlist or a port of the netlist is missing from the order, so no pin lands on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Placement
+   * - west, north to south
+     - M4
+     - 136
+     - pitch 1.968 um, ``clk`` at 140.4 um, the die's mid-height
+   * - north, west to east
+     - M5
+     - 68
+     - pitch 1.44 um, centred on the syndrome macro
+   * - south, west to east
+     - M5
+     - 37
+     - ``tst_scan_in/out[0..7]`` spread under the west strip and banks 0 and 1, the five test and BIST pins within 10 um of the hub's centre beside the BIST controller, ``tst_scan_in/out[8..15]`` spread under bank 2
+
+Power grid
+----------
+
+VDD and VSS run on every layer from M1 to M9.
+Signals use M2 to M7, so M8 and M9 carry power only.
+M6 and M8 are both horizontal, so the M7 straps join them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Purpose
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps over the cells, joined to M2; over each macro a macro grid of the same straps joins its M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 21.6
+     - sparse, to leave M6 to the buses that cross the macro columns
+   * - M7
+     - vertical
+     - 0.544
+     - 21.6
+     - sparse, joins M6 to M8
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - mesh, 41 straps a net, the feed layer
+
+Vias between M6 and M7 have a cut pitch of 0.34 um by 0.08 um, and between M8 and M9 of 0.114 um, because the default arrays break the kit's via spacing rules there.
+The platform gives M8 and M9 no resistance, so ``flow/pdn.tcl`` sets 8.4e-3 and 8.9e-3, the extraction rules' values, before ``check_power_grid`` proves both nets connected.
+
+Feed points
+-----------
+
+The grid is fed from flip-chip bumps on a 50 um array centred on the die, 9 columns by 6 rows, VDD and VSS alternating as on a checkerboard, so that 27 bumps serve each rail.
+Each bump has a pad of 16 x 16 um.
+A bump feeds the M9 straps of its own rail that pass under its pad, at the pad's middle and at its north and south edges, and nowhere else.
+The run gave 126 feed points for VDD and 117 for VSS.
+
+``flow/pdn.tcl`` writes them to ``build/woad_tpr/feed_points.toml`` in the form of the sign-off configuration's power sources, one list a rail, each point a layer and x and y in um:
+
+.. code-block:: toml
+
+   [power.sources]
+   VDD = [
+       ["M9", 31.860, 7.400],
+       ...
+   ]
+   VSS = [
+       ...
+   ]
+
+The file is meant to be included by the sign-off configuration beside the specification's limits, which ``signoff validate`` accepts.
+It exists only after ``make pdn``.
