@@ -117,6 +117,7 @@ SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants,faults
 ci:
 	python3 -m pytest -q -p no:cacheprovider model
 	python3 model/gen_cases.py --check
+	scripts/xcheck
 	signoff run signoff/woad_tpr.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 	$(MAKE) place check
 	signoff run signoff/woad_tpr.toml --early $(BUILD_DIR)/5_place.odb -j $(THREADS) --out build/signoff/early

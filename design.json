@@ -17,13 +17,27 @@
     "rtl/woad_tpr.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "woad_tpr_tb",
-    "files": ["tb/woad_tpr_tb.sv"],
+    "files": [
+      "tb/woad_tpr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -32,6 +46,7 @@
       "+test=slots",
       "+test=edges",
       "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=longstall",
       "+test=errors",
       "+test=overlap",
@@ -41,9 +56,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/tpr_model.py",
-  "macros": ["fakeram7_256x256"],
+  "macros": [
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": "bench_prior_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_prior_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

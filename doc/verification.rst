@@ -49,11 +49,12 @@ Checks in every run
    * - LLR streaming
      - Inside an LLR packet of an active slot, ``rc_in_ready`` is high in every cycle from the transfer of payload beat 2 to the transfer of the last beat, whether or not the source pauses.
    * - BIST fail
-     - ``tst_bist_fail`` is never high, since the macro models are good.
+     - ``tst_bist_fail`` equals ``tst_bist_done`` from the fall of ``tst_bist_done`` that starts a BIST run which the test makes fail, to the next fall of ``tst_bist_done``.
+       At every other time ``tst_bist_fail`` is low, since the macro models are good.
    * - Completion
      - At the end every queued beat has been taken, every expected packet has arrived, and no further packet comes out in 64 idle cycles.
    * - Watchdog
-     - Each run stops with ``BENCH FAIL`` at a cycle limit of 40,000 to 100,000, and every wait has a limit of its own.
+     - Each run stops with ``BENCH FAIL`` at a cycle limit of 40,000 to 300,000, and every wait has a limit of its own.
 
 Every run starts with a reset of 8 cycles, the least reset length of the Woad-TPR interface (section Clock and reset).
 All resets are 8 cycles long.
@@ -82,6 +83,7 @@ Runs
      - The priors, only n prior packets per pass, STATUS 0 after each pass.
    * - ``+test=edges``
      - Cases ``k0``, ``edges`` (sector indices 0 and 63, beta 3, k 511, LLRs of -8) and ``beta0`` (beta 0, four iterations).
+       The LLR packets of ``edges`` are sent in the slot order 2, 1, 0 and those of ``beta0`` in the order 1, 0, 2, so a write that strays into another slot's LLR store corrupts priors.
      - As ``slots``.
    * - ``+test=stalls +seed=1``
      - Cases ``noisy`` and then ``second``, with random gaps before and inside packets on ``rc_in`` and ``bm_t``, random data on idle inputs, random reserved header bits and random ``rc_out_ready`` stalls of up to 300 cycles.
@@ -93,8 +95,9 @@ Runs
      - No more than two beats of the next pass are taken on ``rc_in`` and none on ``bm_t`` until the first pass ends, and both passes' priors match.
    * - ``+test=errors``
      - Unknown packet types, configuration writes, reads and BIST starts of the wrong length, writes to read-only and unmapped registers, reads of unmapped addresses, each word of ``params_good_edge.hex`` and ``params_bad.hex``, LLR packets for inactive slots (one whole, one short), short, header-only and long LLR packets for slot 0, syndrome sets with ``bm_tlast`` early and late, a set whose ``bm_tuser`` changes, set 1 without set 0.
+       Then 65,540 one-beat syndrome sets on ``bm_t`` and, on ``rc_in`` in turn, 65,540 header-only packets of the unknown types 0x05 to 0xFF and 65,540 header-only LLR packets of slot 0, which saturate the three counters together.
        Then a write to ERRORS and a correct pass of case ``second``, whose first set 0 is random and is replaced by the correct set 0.
-     - ERRORS after every group with its exact counts, no response to a bad read, the error flag and zero data for unmapped reads, PARAM unchanged after every rejected write and equal to every legal edge word, STATUS loaded flags after each LLR packet, STATUS bits 8 and 9 after each set, ERRORS 0 after the write and after the pass, and the pass's priors.
+     - ERRORS after every group with its exact counts, 0xFFFF in each counter after saturation, no response to a bad read, the error flag and zero data for unmapped reads, PARAM unchanged after every rejected write and equal to every legal edge word, STATUS loaded flags after each LLR packet, STATUS bits 8 and 9 after each set, ERRORS 0 after the write and after the pass, and the pass's priors.
    * - ``+test=overlap``
      - Pass 1 (case ``main``): a PARAM write in IDLE, the first syndrome beat, slot 0, a second PARAM write in LOADING, slots 1 and 2, slot 0 with complemented LLRs, then slot 0 resent while set 1 still lacks its last beat, which is sent after 1,048 beats of the resent packet.
        Pass 2 (case ``second``): its syndromes right after pass 1's pair; ``tst_bist_start`` raised and its PARAM write and LLRs offered in RUNNING.
@@ -102,14 +105,36 @@ Runs
      - STATUS state and loaded flags after each step of pass 1 (a PARAM write in LOADING clears them), PARAM read-back, STATUS RUNNING with the request pending, no beat of pass 2 taken on ``bm_t`` and at most two on ``rc_in`` until the BIST after pass 1 ends, that BIST starting at the end of pass 1, STATUS DRAINING, the response coming out right after the prior packet in flight, ``tst_bist_done`` high to the end of pass 2 and low within 10 cycles after it, pass 3 waiting through DRAINING and BIST, the priors of all three passes, BIST_FAIL 0.
    * - ``+test=bist``
      - BIST by pin (held high past the end of the run), BIST by packet, a pass of case ``one_slot`` with ``tst_bist_start`` raised during RUNNING, and the BIST that follows it.
-     - The whole register map after reset and after each BIST: ID (bits 63:8 0x74_7001, LANES in bits 7:0 one of 16, 32 and 64, printed), PARAM, STATUS, ERRORS, BIST_FAIL and BIST_RESULT0 to 3, all of the last three zero.
-       STATUS shows BIST while it runs, a held pin starts no second run, ``tst_bist_done`` falls within 8 cycles of the BIST-start packet and within 4 cycles of a pin rising during the pass, and the last BIST starts after the pass.
+       Then a BIST by packet with ``tst_mode`` high over the operations of ``tests/cases/bist_window.hex`` (see Failing BIST run), a configuration read of each of the 247 unmapped addresses, a write to ERRORS, and a clean BIST by pin.
+     - The whole register map after reset and after each clean BIST: ID (bits 63:8 0x74_7001, LANES in bits 7:0 one of 16, 32 and 64, printed), PARAM, STATUS, ERRORS, BIST_FAIL and BIST_RESULT0 to 3, all of the last three zero.
+       STATUS shows BIST while it runs, a held pin starts no second run, ``tst_bist_done`` falls within 8 cycles of the BIST-start packet and within 4 cycles of a pin rising during the pass, and the last BIST of the pass starts after the pass.
+       After the failing run: ``tst_bist_fail`` high with ``tst_bist_done``, STATUS with BIST done and BIST fail, and BIST_FAIL and BIST_RESULT0 to 3 equal to the words of ``bist_window.hex``.
+       Every unmapped read then returns zero data with the error flag while every result bit is set, and ERRORS counts 247 bad packets.
+       ``tst_bist_done`` and ``tst_bist_fail`` are low 4 cycles after the pin rises, and the clean run clears every result.
        Prints ``bist_cycles``.
-       This is the power workload: BIST runs for about 23,100 of its 31,000 cycles.
+       This is the power workload: BIST runs for about 38,400 of its 47,700 cycles, and ``tst_mode`` is high for 161 of them.
    * - ``+test=reset``
      - Resets in the middle of BIST (offered in the first cycle after the initial reset), inside the LLR packet of slot 1 (after an unknown packet made ERRORS 1), about 350 cycles into RUNNING and inside the prior packet of slot 1 in DRAINING.
        After each of the last four resets a PARAM read and set 0 of the next pass are offered; a clean pass of case ``second`` ends the run.
      - The outputs in each reset and the first transfer after it, PARAM at its reset value, STATUS LOADING with no loaded flag and no BIST result after each reset, ERRORS 0 after the reset that followed the error, BIST_FAIL 0 after the reset in BIST, STATUS RUNNING and DRAINING before the resets there, and the clean pass's priors.
+
+Failing BIST run
+----------------
+
+``tst_mode`` holds every macro's chip enable low, so a macro neither writes nor reads while it is high.
+The run ``bist`` raises it from cycle R + 1,200 to cycle R + 1,360, where R is the transfer cycle of the BIST-start packet.
+Operation k of the run reaches the macros a fixed few cycles after cycle R + k (``bist_cycles`` is 7,691 for 7,680 operations), so the window covers about operations 1,200 to 1,360.
+That is the end of element 2 of the solid March C- (operations 768 to 1,279) and the start of element 3.
+
+* The writes of D to the last rows in element 2 are lost, so those rows keep ~D from element 1.
+* Reads lost in element 2 return the last word read, which is ~D, as expected.
+* The first read of element 3 is r(255) expecting D.
+  It returns ~D whether it is made or lost, so every macro fails there first.
+
+``model/gen_cases.py`` runs the reference model's ``run_bist`` on a macro that loses every operation in the window and returns the last word read for a lost read, as fakeram7_256x256 holds ``rd_out`` while ``ce_in`` is low.
+It writes the window and the expected registers to ``tests/cases/bist_window.hex``: BIST_FAIL 0x7_FFFF and, in BIST_RESULT0 to 3, the fail bit and first failing row 255 (0x1FF) in each of the 19 fields.
+It also checks that sliding the window by up to 64 operations either way gives the same registers, so the result does not depend on the latency from the request to the first operation.
+It does depend on the read word being held, which the interface does not state.
 
 Review findings
 ---------------
@@ -168,7 +193,7 @@ Figures
      - ``bist``
      - The larger of two runs: first cycle with ``tst_bist_done`` high minus the first cycle with ``tst_bist_start`` high, and minus the transfer cycle of the BIST-start packet.
 
-``signoff run signoff/woad_tpr.toml --only design,bench`` on the current RTL (32 lanes) gave these figures, with all ten runs passing in 6.1 s of simulation:
+``signoff run signoff/woad_tpr.toml --only lock,design,bench,coverage,mutants,faults`` on the current RTL (32 lanes) gave these figures, with all ten runs passing in 10.0 s of simulation (``rtl_simulation_s``), of which ``errors`` takes about 2.2 s:
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +214,62 @@ Figures
      - at most 12,000
      - 7,691
 
+Mutants and coverage
+--------------------
+
+``signoff run signoff/woad_tpr.toml --only coverage,mutants`` draws its mutants from the RTL.
+A survivor gets a better test; the design is not changed to remove one.
+On the current RTL the runs catch 30 of 30 mutants drawn over all modules and 18 of 20 in control logic, and cover 777 of 779 lines and 354 of 355 branches.
+These tests answer earlier survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Test
+   * - ``tst_bist_fail`` set from ``|bist_fail`` stuck at 0
+     - ``bist``: the failing BIST run.
+   * - a constant bit of the BIST_RESULT2 address in the read decode
+     - ``bist``: BIST_RESULT2 reads 0x3F_FFFF_FFFF_FFFF after the failing run, and no unmapped address returns data.
+   * - saturation of the syndrome-set error counter
+     - ``errors``: the three counters saturate together.
+
+Two survivors are left, since no traffic at the ports changes an output with them:
+
+* Bank 1, LLR[1] chip enable: ``l_here & l_request`` with ``l_here`` stuck at 1.
+  The write enable and address are unchanged, so the mutant only adds a read of LLR[1] while bank 1 writes an LLR word into LLR[0].
+  LLR words are written only in IDLE and LOADING, when no datapath read of the bank is in flight, and every datapath use of a read register follows a read of its own in RUNNING.
+  The same change in all three banks, made on a copy of the RTL, passes every run.
+  ``edges`` sends the LLR packets in the orders 2, 1, 0 and 1, 0, 2 in case a stray write were possible; it also passes with the mutant.
+* Bank 2, the guard that holds an egress read while the datapath writes the same macro (``w_word[0] == e_word[0]``, inverted).
+  The guard acts only when bank 2's egress reads meet its message writes.
+  The prior packets leave in slot order, and slot 0's starts no earlier than the final set-1 phase, which lasts about half of ``iteration_cycles``.
+  Slot 2's packet follows the 4,098 transfers of slots 0 and 1, so it starts about 3,000 cycles after the pass's last message write at the earliest.
+  The egress would have to read slot 2's words that far ahead of sending them for the two to meet.
+  The next pass writes no message before the last prior beat, since the engine leaves DRAINING only then.
+  Stalls on ``rc_out_ready`` only delay the egress further.
+  ``stalls`` with seeds 1 to 8 passes with the mutant.
+
+In bank 0, whose prior packet trails the message writes, the guard does act.
+The same inversion in all three banks, made on a copy of the RTL, fails ``+test=stalls +seed=2`` (4 prior beats of slot 0 differ) and passes ``+test=stalls +seed=1`` and seeds 3 to 24, so only rare stall patterns reach it.
+
+Coverage leaves one item, the ``default`` arm of the engine-state case in ``tpr_cfg``.
+The state register holds only the five codes of the interface after reset, so no input reaches it.
+
+Four-state check
+----------------
+
+``scripts/xcheck`` runs ``tb/xcheck_tb.v`` under Icarus 13 (``iverilog -g2012``) on the RTL files of ``design.json``, ``tb/models/fakeram7_256x256.v`` and the kit's sequential cell models (``$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v``, for the clock-gate cell).
+Every register and memory starts unknown.
+The bench holds ``rst_n`` low for 8 cycles with every other input at 0 (``rc_out_ready`` at 1), then reads PARAM, writes it, reads it back and reads STATUS.
+From the third cycle of the reset it checks with ``===`` that ``rc_in_ready``, ``bm_tready``, ``rc_out_valid``, ``tst_bist_done`` and ``tst_bist_fail`` are never X or Z, and after the reset also ``rc_out_last``, and ``rc_out_data`` while ``rc_out_valid`` is high.
+It prints ``XCHECK PASS`` or ``XCHECK FAIL`` lines.
+The script builds into ``build/xcheck/`` and exits non-zero on a failed check, a missing tool or file, a compile error, an Icarus older than 13, which leaves the clock-gate cell's delayed clock undriven, or a run without the PASS line.
+``--rtl-dir DIR`` takes each RTL file from ``DIR`` where it holds one of the same name.
+
+On the current RTL it passes for 86 cycles after reset.
+With a copy of ``tpr_cfg.v`` whose reset of ``tst_bist_done`` is removed, it fails from the third cycle of the reset with ``tst_bist_done unknown``, and STATUS reads back with bit 16 unknown.
+
 Readings of the interface
 -------------------------
 
@@ -208,11 +289,14 @@ Where the Woad-TPR interface leaves a choice, the bench takes these readings.
   The RTL takes a syndrome beat, so the packet is latched and BIST runs after the next pass.
   The bench offers syndromes only once that BIST has started.
 * A configuration read of the wrong length gets no response.
+* ``tst_mode`` holds every macro's chip enable low, but the interface does not say what a read made then returns.
+  The failing BIST run takes the macro model's behaviour, in which the read output keeps the last word read.
 
 Limits
 ------
 
-* Verilator has two-valued logic, so the known-output check only acts in a four-valued simulation.
+* Verilator has two-valued logic, so the known-output check only acts in a four-valued simulation such as ``scripts/xcheck``.
 * The bench plants no memory fault itself; the sign-off fault patches do, and ``bist`` fails on each.
-* Counter saturation at 0xFFFF, the scan ports, ``tst_mode`` and ``tst_scan_en`` are not exercised.
-* The first failing row of BIST_RESULT is only checked as zero with good macros.
+  Its only failing BIST run loses operations to ``tst_mode``, so every macro fails at the same row (255).
+* The scan ports and ``tst_scan_en`` are not exercised, and ``tst_mode`` only during BIST.
+* The ingress takes a header-only packet every second cycle, so saturating the bad-packet and LLR length counters takes about 262,000 cycles of ``errors``.

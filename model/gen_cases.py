@@ -64,6 +64,10 @@ PARAMS_GOOD_EDGE = (
 
 MIN_MINUS_EIGHT_SHARE = 0.05
 
+# operations of a BIST run lost to tst_mode, and how far the window may slide without changing the result
+BIST_WINDOW = (1200, 1360)
+BIST_WINDOW_SLACK = 64
+
 CASE_FILES = (
     "param.hex",
     "llr0.hex",
@@ -161,6 +165,47 @@ def write_param_lists(folder):
     model.write_hex(folder / "params_good_edge.hex", [model.encode_param(params) for params in PARAMS_GOOD_EDGE])
 
 
+# chip enable low for operations first to last; fakeram7_256x256 holds rd_out while ce_in is low,
+# so a lost read returns the last word read
+class WindowedMemory(model.Memory):
+    def __init__(self, first, last):
+        super().__init__()
+        self.first = first
+        self.last = last
+        self.count = 0
+        self.output = 0
+
+    def lost(self):
+        lost = self.first <= self.count <= self.last
+        self.count += 1
+        return lost
+
+    def write(self, row, data):
+        if not self.lost():
+            super().write(row, data)
+
+    def read(self, row):
+        if not self.lost():
+            self.output = super().read(row)
+        return self.output
+
+
+def bist_window_words():
+    first, last = BIST_WINDOW
+    outcomes = set()
+    for shift in range(-BIST_WINDOW_SLACK, BIST_WINDOW_SLACK + 1):
+        result = model.run_bist(WindowedMemory(first + shift, last + shift))
+        outcomes.add((result.fail, result.first_row))
+    if len(outcomes) != 1:
+        raise ValueError(f"BIST window {BIST_WINDOW}: the result depends on its alignment: {sorted(outcomes)}")
+    fail, first_row = outcomes.pop()
+    if not fail:
+        raise ValueError(f"BIST window {BIST_WINDOW} makes no macro fail")
+    words = model.bist_register_words([(fail, first_row)] * model.MACROS)
+    registers = [model.REGISTER_BIST_FAIL, *model.REGISTER_BIST_RESULT]
+    return [first, last] + [words[address] for address in registers]
+
+
 def case_table():
     lines = [
         ".. list-table::",
@@ -242,6 +287,15 @@ Parameter words
 ``params_bad.hex`` holds PARAM words that must be rejected as bad packets: n = 0, iterations = 0, s0 = s1 with n = 2, s1 = s2 with n = 3, and s0 = s2 with n = 3.
 ``params_good_edge.hex`` holds PARAM words at the edges of the legal ranges: s1 = s2 with n = 2 (slot 2 is inactive), iterations = 15, k = 511, n = 1 with all three sector indices equal, and beta = 3 with s0 = 63.
 Their reserved bits are zero.
+
+BIST with lost operations
+-------------------------
+
+``bist_window.hex`` describes a BIST run during which ``tst_mode`` holds every macro's chip enable low.
+Its seven lines are the first and last lost operation (numbered from 0 in the order of the Woad-TPR interface, section Memory BIST), then the expected BIST_FAIL and BIST_RESULT0 to BIST_RESULT3.
+The model loses every write in the window and returns the last read word for a lost read, as fakeram7_256x256 holds ``rd_out`` while ``ce_in`` is low.
+The window spans the end of the second solid March C- element, so the last rows keep ~D, and the first read of the third element (row 255) fails in every macro.
+The generator checks that sliding the window by up to 64 operations either way gives the same registers.
 """
 
 
@@ -251,9 +305,10 @@ def generate(folder):
     for entry in CASES:
         write_case(folder / entry["name"], entry)
     write_param_lists(folder)
+    model.write_hex(folder / "bist_window.hex", bist_window_words())
     (folder / "README.rst").write_text(README.replace("CASE_TABLE", case_table()))
     names = [f"{entry['name']}/{file}" for entry in CASES for file in CASE_FILES]
-    return names + ["params_bad.hex", "params_good_edge.hex", "README.rst"]
+    return names + ["params_bad.hex", "params_good_edge.hex", "bist_window.hex", "README.rst"]
 
 
 def compare(committed):

@@ -16,6 +16,7 @@ module woad_tpr_tb;
   localparam logic [63:0] STATUS_SYNDROMES = 64'h200;
   localparam logic [63:0] STATUS_PENDING = 64'h1000;
   localparam logic [63:0] STATUS_DONE = 64'h1_0000;
+  localparam logic [63:0] STATUS_FAIL = 64'h2_0000;
   localparam logic [63:0] ALL = '1;
   localparam int STATE_IDLE = 0;
   localparam int STATE_LOADING = 1;
@@ -30,6 +31,7 @@ module woad_tpr_tb;
   localparam int CASES = 4;
   localparam int PASSES = 16;
   localparam int MAX_ERRORS = 40;
+  localparam int SATURATING = 65540;
 
   // clock
   real period_ns = 0.943;
@@ -113,6 +115,7 @@ module woad_tpr_tb;
     logic bm_tlast = 1'b0;
     logic bm_tuser = 1'b0;
     logic tst_bist_start = 1'b0;
+    logic tst_mode = 1'b0;
     logic rc_in_ready = 1'b0;
     logic rc_out_valid = 1'b0;
     logic [63:0] rc_out_data = '0;
@@ -356,6 +359,8 @@ module woad_tpr_tb;
     longint done_rise_cycle = -1;
     longint done_fall_cycle = -1;
     int done_rises = 0;
+    logic bist_fails = 1'b0;
+    logic bist_next_fails = 1'b0;
     logic hold_rc_on = 1'b0;
     longint hold_rc_mark = 0;
     logic hold_bm_on = 1'b0;
@@ -503,7 +508,9 @@ module woad_tpr_tb;
         end
       end
       if (!in_reset()) begin
-        if (tst_bist_fail !== 1'b0) fail("tst_bist_fail high");
+        if (tst_bist_fail !== (bist_fails && tst_bist_done === 1'b1)) begin
+          fail($sformatf("tst_bist_fail %b with tst_bist_done %b, expected %b", tst_bist_fail, tst_bist_done, bist_fails && tst_bist_done === 1'b1));
+        end
         if (rcin_stream && rc_in_ready !== 1'b1) fail("rc_in_ready low inside the payload of an LLR packet");
         if (hold_rc_on && rcin_taken - hold_rc_mark > 2) begin
           fail($sformatf("%s: %0d beats taken on rc_in while the packet must wait at its header", hold_label, rcin_taken - hold_rc_mark));
@@ -522,7 +529,11 @@ module woad_tpr_tb;
           done_rise_cycle = cycle;
           done_rises++;
         end
-        if (tst_bist_done === 1'b0 && done_prev) done_fall_cycle = cycle;
+        if (tst_bist_done === 1'b0 && done_prev) begin
+          done_fall_cycle = cycle;
+          bist_fails = bist_next_fails;
+          bist_next_fails = 1'b0;
+        end
       end
       done_prev = (tst_bist_done === 1'b1);
     endfunction
@@ -870,16 +881,21 @@ module woad_tpr_tb;
       end
     endfunction
 
-    // PARAM write and read-back, both syndrome sets, the LLR packets of the active slots
+    // PARAM write and read-back, both syndrome sets, the LLR packets of the active slots in llr_order
+    int llr_order [3] = '{0, 1, 2};
+
     function void send_pass(input int index, input int pass, input int syn_gap);
       int tag;
       int slots;
       slots = field_n(case_param[index]);
+      for (int i = 0; i < slots; i++) begin
+        if (llr_order[i] >= slots) abort($sformatf("LLR order sends inactive slot %0d", llr_order[i]));
+      end
       void'(send_write(ADDR_PARAM, case_param[index]));
       tag = send_read(ADDR_PARAM, case_param[index] & PARAM_MASK, ALL, 1'b0, $sformatf("PARAM of pass %0d", pass));
       void'(send_set(index, 0, SET_BEATS, 0, syn_gap, 1'b0));
       pass_syn_packet[pass] = send_set(index, 1, SET_BEATS, 0, syn_gap, 1'b0);
-      for (int f = 0; f < slots; f++) pass_llr_packet[pass] = send_llr(index, f, f, BEATS, 0, 1'b1);
+      for (int i = 0; i < slots; i++) pass_llr_packet[pass] = send_llr(index, llr_order[i], llr_order[i], BEATS, 0, 1'b1);
       expect_pass(index, pass);
     endfunction
 
@@ -927,6 +943,8 @@ module woad_tpr_tb;
       out_state = 0;
       hold_rc_on = 1'b0;
       hold_bm_on = 1'b0;
+      bist_fails = 1'b0;
+      bist_next_fails = 1'b0;
     endfunction
 
     // rst_n low for RESET_CYCLES rising edges; offer_rc 1 offers a PARAM read, 2 a BIST-start packet, and
@@ -1062,9 +1080,12 @@ module woad_tpr_tb;
       index = find_case("k0");
       run_pass(index, 1, '0);
       index = find_case("edges");
+      llr_order = '{2, 1, 0};
       run_pass(index, 2, '0);
       index = find_case("beta0");
+      llr_order = '{1, 0, 2};
       run_pass(index, 3, '0);
+      llr_order = '{0, 1, 2};
       check_errors(0, 0, 0, "after the passes");
     endtask
 
@@ -1131,7 +1152,7 @@ module woad_tpr_tb;
       int syndrome;
       int packet;
       logic [63:0] param;
-      watchdog_cycles = 60000;
+      watchdog_cycles = 300000;
       apply_reset(1, -1);
       index = find_case("second");
       bad = 0;
@@ -1243,6 +1264,17 @@ module woad_tpr_tb;
       check_status(STATE_LOADING, '0, STATUS_STATE | STATUS_HELD | STATUS_SYNDROMES, "after a set with changing bm_tuser");
       check_errors(bad, length, syndrome, "after bad syndrome sets");
 
+      // one-beat syndrome sets on bm_t, and unknown and header-only LLR packets in turn on rc_in, saturate all three counters
+      for (int i = 0; i < SATURATING; i++) begin
+        push_bm(random_word(), 1'b1, 1'b0, 0, 0, 0);
+        push_rc({8'(5 + i % 251), 56'h0}, 1'b1, 0, 0, 0, 1'b0);
+        push_rc({8'h01, 56'h0}, 1'b1, 0, 0, 0, 1'b0);
+      end
+      wait_rc_taken(rcin_pushed, 5 * SATURATING, "packets that saturate the counters");
+      wait_bm_taken(bm_pushed, 4 * SATURATING, "syndrome sets that saturate the counter");
+      check_errors(16'hffff, 16'hffff, 16'hffff, "after saturation");
+      check_status(STATE_LOADING, '0, STATUS_STATE | STATUS_LOADED | STATUS_HELD | STATUS_SYNDROMES, "after saturation");
+
       // clear the counters
       void'(send_write(ADDR_ERRORS, 64'h0000_5a5a_5a5a_5a5a));
       check_errors(0, 0, 0, "after a write");
@@ -1341,7 +1373,8 @@ module woad_tpr_tb;
 
       // pass 2 after BIST: a read and a BIST-start packet while DRAINING, then pass 3 with no PARAM write
       wait_packet(pass_llr_packet[2], 12000, "pass 2 LLRs");
-      wait_prior_beats(2, 0, 1500, 20000);
+      // slot 0's priors may leave in RUNNING; slot 1's start only once the final phase has drained
+      wait_prior_beats(2, 1, 10, 20000);
       tag = send_read(ADDR_STATUS, 64'(STATE_DRAINING) | STATUS_DONE | 64'h30 | STATUS_SYNDROMES, ~STATUS_HELD, 1'b0, "STATUS while DRAINING");
       hold_label = "pass 3 during pass 2 and BIST";
       packet = send_bist();
@@ -1393,7 +1426,9 @@ module woad_tpr_tb;
       int rises;
       longint by_pin;
       longint by_packet;
-      watchdog_cycles = 50000;
+      longint request;
+      int unmapped;
+      watchdog_cycles = 70000;
       apply_reset(1, -1);
       check_map(PARAM_RESET, '0, "after reset");
 
@@ -1446,6 +1481,47 @@ module woad_tpr_tb;
       if (done_rise_cycle - pass_end_cycle[1] < BIST_OPERATIONS) fail("BIST requested during the pass did not start after it");
       $display("bench: BIST after the n = 1 pass took %0d cycles from the pass's end", done_rise_cycle - pass_end_cycle[1]);
       check_map(case_param[index] & PARAM_MASK, STATUS_DONE, "after BIST following a pass with n = 1");
+
+      // tst_mode over the end of the second March element, so every macro fails at the row the model gives
+      require_lines("tests/cases/bist_window.hex", 7);
+      $readmemh("tests/cases/bist_window.hex", list_words, 0, 6);
+      rises = done_rises;
+      bist_next_fails = 1'b1;
+      packet = send_bist();
+      wait_packet(packet, 100, "BIST-start packet with tst_mode");
+      request = packet_last_cycle[packet];
+      while (cycle < request + longint'(list_words[0])) step();
+      tst_mode = 1'b1;
+      while (cycle <= request + longint'(list_words[1])) step();
+      tst_mode = 1'b0;
+      if (done_fall_cycle < request) fail("tst_bist_done did not fall after the BIST-start packet");
+      wait_done_rise(rises + 1, BIST_BOUND + 100, "BIST with tst_mode raised");
+      if (bist_fails !== 1'b1 || tst_bist_fail !== 1'b1) fail("tst_bist_fail low after BIST with tst_mode raised");
+      check_status(STATE_IDLE, STATUS_DONE | STATUS_FAIL, ALL, "after BIST with tst_mode raised");
+      check_register(ADDR_BIST_FAIL, list_words[2], ALL, "BIST_FAIL after BIST with tst_mode raised");
+      for (int j = 0; j < 4; j++) begin
+        check_register(ADDR_BIST_RESULT + 8'(j), list_words[3 + j], ALL, $sformatf("BIST_RESULT%0d after BIST with tst_mode raised", j));
+      end
+
+      // with every result bit set, no unmapped address may alias a register
+      unmapped = 0;
+      for (int address = 0; address < 256; address++) begin
+        if (address <= 4 || (address >= 16 && address <= 19)) continue;
+        void'(send_read(8'(address), '0, ALL, 1'b1, $sformatf("read of unmapped 0x%02h after a failed BIST", address)));
+        unmapped++;
+      end
+      check_errors(unmapped, 0, 0, "after the unmapped reads");
+      void'(send_write(ADDR_ERRORS, '0));
+
+      // a clean BIST by pin clears every result
+      rises = done_rises;
+      bist_pin_request = 1'b1;
+      step();
+      wait_cycles(4);
+      if (tst_bist_done !== 1'b0 || tst_bist_fail !== 1'b0) fail("tst_bist_done or tst_bist_fail high 4 cycles after tst_bist_start rose");
+      bist_pin_request = 1'b0;
+      wait_done_rise(rises + 1, BIST_BOUND + 100, "clean BIST after a failed one");
+      check_map(case_param[index] & PARAM_MASK, STATUS_DONE, "after a clean BIST following a failed one");
     endtask
 
     task test_reset();
@@ -1497,7 +1573,7 @@ module woad_tpr_tb;
       void'(send_write(ADDR_PARAM, case_param[index[2]]));
       for (int f = 0; f < 3; f++) void'(send_llr(index[2], f, f, BEATS, 0, 1'b1));
       expect_pass(index[2], 1);
-      wait_prior_beats(1, 0, 1500, 20000);
+      wait_prior_beats(1, 1, 5, 20000);
       check_status(STATE_DRAINING, STATUS_LOADED | STATUS_SYNDROMES, STATUS_STATE, "before reset in DRAINING");
       wait_prior_beats(1, 1, 10, 5000);
       apply_reset(1, index[3]);
@@ -1586,6 +1662,7 @@ module woad_tpr_tb;
     bench.tst_bist_fail = tst_bist_fail;
     bench.clock_step();
     rst_n = bench.rst_n;
+    tst_mode = bench.tst_mode;
     tst_bist_start = bench.tst_bist_start;
     rc_in_valid = bench.rc_in_valid;
     rc_in_data = bench.rc_in_data;
