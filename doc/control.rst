@@ -187,6 +187,8 @@ Engine state machine
      - one cycle after ``bist_done``
 
 ``run_start``, ``pass_end`` and ``bist_start`` are registers, high in the first cycle of RUNNING, IDLE after DRAINING, and BIST.
+``drain_done`` and ``resp_taken`` are registers of ``tpr_egress``, high in the cycle after the transfer of the pass's last prior beat and of a response's data beat.
+``rc_out_ready`` therefore stays in the egress, and the engine leaves DRAINING and ``resp_valid`` falls one cycle after the transfer.
 An LLR packet in progress has cleared its own slot's flag at its header, so the condition for RUNNING also means that no LLR packet is in progress.
 A PARAM write that is taken clears every slot flag in the same cycle, so a pass never starts with a parameter write in flight.
 The parameters therefore stay fixed from ``run_start`` to the end of the pass, because the ingress holds writes outside IDLE and LOADING.
@@ -210,7 +212,8 @@ It stays high from LOADING into RUNNING, where ``syn_loaded`` already holds ``bm
 BIST request and results
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``tst_bist_start`` is registered once, and a rising edge is the high sample following a low one.
+``tst_bist_start`` is registered twice, and a rising edge is a high sample following a low one in the second and third registers.
+The first register has no other load, so that it can be placed at the pin on the south edge, and only the register-to-register path crosses to the west strip.
 A request is that edge or ``bist_request``.
 A request sets ``bist_pending`` and clears ``tst_bist_done`` and ``tst_bist_fail`` at the end of its cycle.
 ``bist_pending`` is cleared by the move from IDLE to BIST.
@@ -221,7 +224,7 @@ The same cycle sets ``tst_bist_done``, and ``tst_bist_fail`` when any fail bit i
 A request during a run keeps ``tst_bist_done`` low, and the next run starts after one cycle in IDLE.
 The results stay latched until the next run ends or a reset.
 
-If ``tst_bist_start`` rises in cycle r in IDLE, ``tst_bist_done`` is low from cycle r+2, the engine is in BIST from cycle r+3, and ``tst_bist_done`` rises 2 cycles after ``tpr_bist``'s ``done`` pulse.
+If ``tst_bist_start`` rises in cycle r in IDLE, ``tst_bist_done`` is low from cycle r+3, the engine is in BIST from cycle r+4, and ``tst_bist_done`` rises 2 cycles after ``tpr_bist``'s ``done`` pulse.
 
 Registers
 ~~~~~~~~~

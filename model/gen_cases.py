@@ -44,6 +44,8 @@ CASES = (
     case("beta0", 3, 4, 0, 77, (8, 9, 60), seed=108),
     case("second", 2, 1, 1, 3, (40, 41, 0), seed=109),
     case("noisy", 3, 2, 1, 13, (33, 2, 61), seed=110, quality="noisy"),
+    case("reverse3", 3, 3, 1, 1, (5, 4, 3), seed=111),
+    case("wrap2", 3, 2, 1, 2, (0, 1, 63), seed=112),
 )
 
 PARAMS_BAD = (

@@ -356,7 +356,7 @@ def test_bist_fault_first_row(fault, row, operation):
 
 def test_committed_cases_match_model():
     differing, count = gen_cases.compare(gen_cases.CASES_FOLDER)
-    assert count == 92
+    assert count == 108
     assert differing == []
 
 

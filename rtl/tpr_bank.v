@@ -46,6 +46,10 @@ module tpr_bank #(
     // slot 0 sends its priors while its set-1 writes are still under way
     localparam TRAIL = (SLOT == 0);
 
+    // at 16 lanes a lane group is one prior beat, so slot 0 forms the beats of
+    // its first word from X2 rather than waiting to read the written word
+    localparam DIRECT = TRAIL & (GROUPS == 4);
+
     // bist broadcast, registered once before the collars
     reg b_active;
     reg b_clear;
@@ -460,6 +464,13 @@ module tpr_bank #(
         end
     end
 
+    // first prior word: stage V's m0 word is kept in the m0 register, and
+    // stage W forms each group's beat from it and X2. bank 0 still holds the
+    // four credits granted at run_start, so the word takes one unchecked
+    wire d_load = DIRECT & p_valid[3] & p_set[3] & p_final[3] & (p_word[3] == 9'd0) & (p_group[3] == 2'd0);
+    wire d_beat = DIRECT & w_valid & w_set & p_final[8] & (w_word == 9'd0);
+    wire d_word = d_beat & (w_group == 2'd0);
+
     // prior egress: one word read from m0 and m1 in a cycle that the datapath
     // leaves free, then four beats; the other slots wait for every word
     reg credit_in;
@@ -487,7 +498,7 @@ module tpr_bank #(
             beat_index <= 2'd0;
         end else begin
             credit_in <= credit;
-            credits <= credits + {3'd0, credit_in} - {3'd0, e_read};
+            credits <= credits + {3'd0, credit_in} - {3'd0, e_read | d_word};
             if (e_read) begin
                 e_gap <= 3'd3;
             end else if (e_gap != 3'd0) begin
@@ -509,7 +520,7 @@ module tpr_bank #(
     always @(posedge clk) begin
         if (rst | s_start) begin
             e_word <= 10'd0;
-        end else if (e_read) begin
+        end else if (e_read | d_word) begin
             e_word <= e_word + 10'd1;
         end
     end
@@ -526,8 +537,8 @@ module tpr_bank #(
 
     generate
         if (TRAIL) begin : g_snap
-            wire [255:0] snap_next = e_macro[3] ? m0_rd[1] : m0_rd[0];
-            wire snap_enable = e_pipe[3] | b_active | rst;
+            wire [255:0] snap_next = (e_macro[3] & ~d_load) ? m0_rd[1] : m0_rd[0];
+            wire snap_enable = e_pipe[3] | d_load | b_active | rst;
 
             for (chunk = 0; chunk < 8; chunk = chunk + 1) begin : g_chunk
                 wire gated_clk;
@@ -552,8 +563,9 @@ module tpr_bank #(
     endgenerate
 
     wire [255:0] e_m1_word = beat_macro ? m1_rd[1] : m1_rd[0];
-    wire [63:0] e_m0_beat = e_m0_word[beat_index * 64 +: 64];
-    wire [63:0] e_m1_beat = e_m1_word[beat_index * 64 +: 64];
+    wire [1:0] m0_index = d_beat ? w_group : beat_index;
+    wire [63:0] e_m0_beat = e_m0_word[m0_index * 64 +: 64];
+    wire [63:0] e_m1_beat = d_beat ? x2[63:0] : e_m1_word[beat_index * 64 +: 64];
     wire [63:0] prior_next;
 
     generate
@@ -571,11 +583,11 @@ module tpr_bank #(
         if (rst) begin
             prior_valid <= 1'b0;
         end else begin
-            prior_valid <= beat_active;
+            prior_valid <= beat_active | d_beat;
         end
     end
 
-    wire prior_enable = beat_active | b_active | rst;
+    wire prior_enable = beat_active | d_beat | b_active | rst;
 
     generate
         for (chunk = 0; chunk < 2; chunk = chunk + 1) begin : g_prior_out

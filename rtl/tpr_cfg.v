@@ -77,12 +77,15 @@ module tpr_cfg #(
     localparam MACROS = 19;
     localparam [7:0] LANE_COUNT = LANES;
 
-    // bist requests; the pin is sampled once before its edge is taken
+    // bist requests. the pin's first register has no other load, so that it
+    // can be placed at the pin on the south edge, away from this unit
+    reg start_sample;
     reg start_pin;
     reg start_pin_last;
 
     always @(posedge clk) begin
-        start_pin <= tst_bist_start;
+        start_sample <= tst_bist_start;
+        start_pin <= start_sample;
         start_pin_last <= start_pin;
     end
 

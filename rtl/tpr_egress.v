@@ -195,7 +195,9 @@ module tpr_egress #(
 
     wire buffer_ready = (count != {(POINTER_BITS + 1){1'b0}});
 
-    // output: a response goes out between prior packets, whole packets only
+    // packet control: a response goes out between prior packets, whole
+    // packets only. it sees only out_room, a register, so rc_out_ready stays
+    // in the output stage below
     localparam [1:0] WAIT = 2'd0;
     localparam [1:0] PAYLOAD = 2'd1;
     localparam [1:0] RESPONSE = 2'd2;
@@ -204,26 +206,31 @@ module tpr_egress #(
     reg [1:0] out_slot;
     reg [10:0] out_count;
     reg response_hold;
-    reg out_response_last;
-    reg out_pass_last;
+    reg skid_valid;
 
-    wire out_free = ~rc_out_valid | rc_out_ready;
-    wire out_taken = rc_out_valid & rc_out_ready;
+    wire out_room = ~skid_valid;
+
+    // a prior header goes out once its first beat is in the input register,
+    // since that beat then reaches the buffer in the same cycle
+    wire beat_waiting = buffer_ready | in_valid;
     wire start_response = (out_state == WAIT) & resp_valid & ~response_hold;
-    wire start_prior = (out_state == WAIT) & ~start_response & pass_active & buffer_ready;
+    wire start_prior = (out_state == WAIT) & ~start_response & pass_active & beat_waiting;
     wire send_payload = (out_state == PAYLOAD) & buffer_ready;
     wire send_response = (out_state == RESPONSE);
-    wire out_load = out_free & (start_response | start_prior | send_payload | send_response);
+    wire push = out_room & (start_response | start_prior | send_payload | send_response);
     wire payload_last = (out_count == 11'd2047);
     wire pass_last = payload_last & (out_slot == param_n - 2'd1);
+    wire push_last = (send_payload & payload_last) | send_response;
+    wire push_response_last = send_response;
+    wire push_pass_last = send_payload & pass_last;
 
-    assign pop = out_free & send_payload;
-    assign resp_taken = out_taken & out_response_last;
-    assign drain_done = out_taken & out_pass_last;
+    assign pop = out_room & send_payload;
 
     wire [5:0] slot_sector = (out_slot == 2'd0) ? param_s0 : ((out_slot == 2'd1) ? param_s1 : param_s2);
     wire [63:0] prior_header = {8'h81, 42'd0, slot_sector, 6'd0, out_slot};
-    wire [63:0] out_next = start_response ? resp_header : (start_prior ? prior_header : (send_response ? resp_data : entry[read_pointer]));
+    wire [63:0] push_data = start_response ? resp_header : (start_prior ? prior_header : (send_response ? resp_data : entry[read_pointer]));
+
+    reg drain_done_q;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -232,27 +239,19 @@ module tpr_egress #(
             out_slot <= 2'd0;
             out_count <= 11'd0;
             response_hold <= 1'b0;
-            rc_out_valid <= 1'b0;
-            rc_out_last <= 1'b0;
-            out_response_last <= 1'b0;
-            out_pass_last <= 1'b0;
         end else begin
             if (run_start) begin
                 pass_active <= 1'b1;
                 out_slot <= 2'd0;
-            end else if (drain_done) begin
+            end else if (drain_done_q) begin
                 pass_active <= 1'b0;
             end
             if (resp_taken) begin
                 response_hold <= 1'b0;
-            end else if (out_free & start_response) begin
+            end else if (out_room & start_response) begin
                 response_hold <= 1'b1;
             end
-            if (out_free) begin
-                rc_out_valid <= out_load;
-                rc_out_last <= (send_payload & payload_last) | send_response;
-                out_response_last <= send_response;
-                out_pass_last <= send_payload & pass_last;
+            if (out_room) begin
                 if (start_response) begin
                     out_state <= RESPONSE;
                 end else if (start_prior) begin
@@ -271,25 +270,90 @@ module tpr_egress #(
         end
     end
 
-    wire out_enable = (out_free & out_load) | bist_active | rst;
+    // output stage at the port: the output register and one skid entry. a
+    // beat pushed while the output register holds an untaken beat waits in
+    // the skid entry, and the control above stops while that entry is full
+    reg skid_last;
+    reg skid_response_last;
+    reg skid_pass_last;
+    reg out_response_last;
+    reg out_pass_last;
+    reg resp_taken_q;
+    wire [63:0] skid_data;
+
+    wire out_free = ~rc_out_valid | rc_out_ready;
+    wire out_taken = rc_out_valid & rc_out_ready;
+    wire out_load = out_free & (skid_valid | push);
+    wire skid_load = push & ~out_free;
+    wire [63:0] out_next = skid_valid ? skid_data : push_data;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            rc_out_valid <= 1'b0;
+            rc_out_last <= 1'b0;
+            out_response_last <= 1'b0;
+            out_pass_last <= 1'b0;
+            skid_valid <= 1'b0;
+            drain_done_q <= 1'b0;
+            resp_taken_q <= 1'b0;
+        end else begin
+            if (out_free) begin
+                rc_out_valid <= skid_valid | push;
+                rc_out_last <= skid_valid ? skid_last : push_last;
+                out_response_last <= skid_valid ? skid_response_last : push_response_last;
+                out_pass_last <= skid_valid ? skid_pass_last : push_pass_last;
+            end
+            skid_valid <= ~out_free & (skid_valid | push);
+            drain_done_q <= out_taken & out_pass_last;
+            resp_taken_q <= out_taken & out_response_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (skid_load) begin
+            skid_last <= push_last;
+            skid_response_last <= push_response_last;
+            skid_pass_last <= push_pass_last;
+        end
+    end
+
+    assign drain_done = drain_done_q;
+    assign resp_taken = resp_taken_q;
+
+    wire out_enable = out_load | bist_active | rst;
+    wire skid_enable = skid_load | bist_active | rst;
 
     generate
         for (chunk = 0; chunk < 2; chunk = chunk + 1) begin : g_out
-            wire gated_clk;
-            reg [31:0] data;
+            wire out_clk;
+            wire skid_clk;
+            reg [31:0] out_data;
+            reg [31:0] skid_word;
 
             tpr_icg u_icg (
                 .clk         (clk),
                 .enable      (out_enable),
                 .test_enable (tst_scan_en),
-                .gated_clk   (gated_clk)
+                .gated_clk   (out_clk)
             );
 
-            always @(posedge gated_clk) begin
-                data <= out_next[chunk * 32 +: 32];
+            tpr_icg u_skid_icg (
+                .clk         (clk),
+                .enable      (skid_enable),
+                .test_enable (tst_scan_en),
+                .gated_clk   (skid_clk)
+            );
+
+            always @(posedge out_clk) begin
+                out_data <= out_next[chunk * 32 +: 32];
             end
 
-            assign rc_out_data[chunk * 32 +: 32] = data;
+            always @(posedge skid_clk) begin
+                skid_word <= push_data[chunk * 32 +: 32];
+            end
+
+            assign rc_out_data[chunk * 32 +: 32] = out_data;
+            assign skid_data[chunk * 32 +: 32] = skid_word;
         end
     endgenerate
 

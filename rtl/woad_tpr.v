@@ -1,5 +1,5 @@
 module woad_tpr #(
-    parameter LANES = 32
+    parameter LANES = 16
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1043,7 +1043,7 @@ module woad_tpr_tb;
       longint latency_one;
       longint latency_many;
       longint per_iteration;
-      watchdog_cycles = 60000;
+      watchdog_cycles = 130000;
       apply_reset(1, -1);
       one = find_case("adjacent1");
       many = find_case("adjacent3");
@@ -1058,6 +1058,11 @@ module woad_tpr_tb;
       $display("bench: latency %0d cycles at 1 iteration, %0d at %0d iterations", latency_one, latency_many, iterations);
       $display("FIGURE iteration_cycles %0d", per_iteration);
       check_errors(0, 0, 0, "after both passes");
+
+      // set-1 offsets just below slot 0's, and offsets 2 and 126: other start words of set 0
+      run_pass(find_case("reverse3"), 3, '0);
+      run_pass(find_case("wrap2"), 4, '0);
+      check_errors(0, 0, 0, "after the offset passes");
     endtask
 
     task test_slots();
@@ -1384,7 +1389,7 @@ module woad_tpr_tb;
       expect_pass(second, 3);
       rises = done_rises;
       wait_response(tag);
-      if (response_sequence[tag] != pass_slot_sequence[2][0] + 1) fail("response did not follow the prior packet in flight");
+      if (response_sequence[tag] != pass_slot_sequence[2][1] + 1) fail("response did not follow the prior packet in flight");
       wait_pass(2, 20000);
       if (tst_bist_done !== 1'b1 || done_fall_cycle > done_rise_cycle) fail("tst_bist_done fell before pass 2 ended");
       wait_cycles(10);
@@ -1610,7 +1615,7 @@ module woad_tpr_tb;
       $display("bench: test %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
       case (test_name)
         "main": needed = '{"main"};
-        "iterations": needed = '{"adjacent1", "adjacent3"};
+        "iterations": needed = '{"adjacent1", "adjacent3", "reverse3", "wrap2"};
         "slots": needed = '{"one_slot", "two_slots", "equal_offsets"};
         "edges": needed = '{"k0", "edges", "beta0"};
         "stalls": needed = '{"noisy", "second"};
