@@ -18,8 +18,8 @@ The state column says what that test or run has shown so far; the README gives t
    * - DR-1
      - With set-1 offsets one to four words apart, a slot's last m1 writes of one phase meet the next set-0 reads of the same word on a single-port macro, so the slot uses stale messages.
      - high
-     - Every phase change waits for the pipeline to drain.
-     - bench run ``iterations`` (cases adjacent1, adjacent3)
+     - A phase never reads a word that the previous phase still writes: at 16 and 32 lanes set 0 starts at word 0, 128 or 256, whichever lies clear of every slot's last set-1 writes; at 64 lanes every phase change waits 8 cycles for the pipeline to drain.
+     - bench run ``iterations`` (cases adjacent1, adjacent3, reverse3, wrap2)
      - STATE_DR1
    * - DR-2
      - Idle banks' clock gates stay shut in BIST and reset, so their collars never run and their macros read as good.
@@ -99,3 +99,9 @@ The state column says what that test or run has shown so far; the README gives t
      - A slot's loaded flag clears when an LLR header for it is taken, and is set only at the end of a correct packet.
      - bench run ``overlap``
      - STATE_SR5
+   * - CR-1
+     - Removing the drain at 16 and 32 lanes (to meet the latency bound at LANES 16) lets a set-0 read overtake a pending set-1 write when a slot's set-1 offset lies just below slot 0's, and a set-0 start word of 0 then reads stale m1.
+     - high
+     - The start word of set 0 is chosen per pass among 0, 128 and 256 so that no slot's pending writes are within reach; one candidate always remains because slot 0's offset is 0 and each other offset excludes at most one.
+     - bench run ``iterations`` (reverse3: offsets 511 and 510; wrap2: offsets 2 and 126); with the start word forced to 0 both fail
+     - STATE_CR1

@@ -116,6 +116,8 @@ Units
 
 The parameter ``LANES`` (16, 32 or 64) of ``woad_tpr`` sets the check nodes, and ``GROUPS`` = 64 / ``LANES`` lane groups make one word.
 A phase takes 32,768 / ``LANES`` issue cycles.
+``LANES`` is 16, the value whose first synthesis came nearest the planned 50,000 cells (63,003 cells, against 69,596 at 32 and 81,706 at 64).
+At 16 lanes an iteration takes 4,096 cycles and the prior latency is 2,066 cycles.
 
 Internal reset
 ~~~~~~~~~~~~~~
@@ -244,8 +246,8 @@ Beat q of set t goes to row 128 t + q[8:2], group q[1:0].
 
 ``tpr_cfg`` to ``tpr_seq``: ``run_start`` (pulse, LOADING to RUNNING) and the parameters ``param_n``, ``param_iterations``, ``param_beta``, ``param_k``, ``param_s0``, ``param_s1``, ``param_s2``, stable from ``run_start`` to the end of the pass.
 ``tpr_seq`` to ``tpr_cfg``: ``run_done`` (pulse after the final issue cycle).
-``tpr_egress`` to ``tpr_cfg``: ``drain_done`` (pulse with the last prior beat of the last active slot).
-``tpr_cfg`` to ``tpr_egress``: ``resp_valid``, ``resp_header[63:0]``, ``resp_data[63:0]``; ``tpr_egress`` answers ``resp_taken`` (pulse when the response's last beat is transferred).
+``tpr_egress`` to ``tpr_cfg``: ``drain_done`` (a registered pulse in the cycle after the last prior beat of the last active slot).
+``tpr_cfg`` to ``tpr_egress``: ``resp_valid``, ``resp_header[63:0]``, ``resp_data[63:0]``; ``tpr_egress`` answers ``resp_taken`` (a registered pulse in the cycle after the response's last beat is transferred).
 ``tpr_cfg`` to ``tpr_bist``: ``bist_start`` (pulse, IDLE to BIST).
 The banks and ``tpr_syn`` return each collar's ``bist_fail`` and ``bist_first_row`` to ``tpr_cfg``, numbered as in the interface document.
 
