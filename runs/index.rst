@@ -1,0 +1,44 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 1
+     - df21da8 (flow commit after it)
+     - detailed placement, LANES 32
+     - +7.1
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 9,324.1 synthesised
+   * - 2
+     - df21da8
+     - synthesis at LANES 16 and 64
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 8,510.3 and 10,933.5
+   * - 3
+     - 6b33819
+     - detailed placement with scan chains, LANES 16
+     - +10.7
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 8,608.1 synthesised, 9,729.3 placed
+
+WNS and TNS are setup figures at the slow corner with an ideal clock.
