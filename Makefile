@@ -27,7 +27,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth count floorplan pdn scan_swap place check clean FORCE
+.PHONY: all synth count floorplan pdn scan_swap global_place scan_stitch place check clean FORCE
 all: place check
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -35,6 +35,8 @@ count: $(BUILD_DIR)/cells.rpt
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 scan_swap: $(BUILD_DIR)/4_scan.odb
+global_place: $(BUILD_DIR)/5_1_global.odb
+scan_stitch: $(BUILD_DIR)/5_2_stitch.odb
 place: $(BUILD_DIR)/5_place.odb
 
 # a stage's stamp is rewritten only when its inputs' content changes, so a
@@ -93,7 +95,19 @@ $(BUILD_DIR)/stamp/scan_swap: $(BUILD_DIR)/3_pdn.odb flow/settings.tcl flow/scan
 $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/stamp/scan_swap
 	$(call run,scan_swap,$(OPENROAD) flow/scan_swap.tcl)
 
-$(BUILD_DIR)/stamp/place: $(BUILD_DIR)/4_scan.odb $(SDC_FILE) flow/settings.tcl flow/place.tcl FORCE
+$(BUILD_DIR)/stamp/global_place: $(BUILD_DIR)/4_scan.odb $(SDC_FILE) flow/settings.tcl flow/global_place.tcl FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/5_1_global.odb: $(BUILD_DIR)/stamp/global_place
+	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD_DIR)/stamp/scan_stitch: $(BUILD_DIR)/5_1_global.odb flow/settings.tcl flow/scan_stitch.tcl FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/5_2_stitch.odb: $(BUILD_DIR)/stamp/scan_stitch
+	$(call run,scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
+
+$(BUILD_DIR)/stamp/place: $(BUILD_DIR)/5_2_stitch.odb $(SDC_FILE) flow/settings.tcl flow/place.tcl FORCE
 	$(call stamp)
 
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/stamp/place

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_views $slow_libs
-read_db $build_dir/4_scan.odb
+read_db $build_dir/5_2_stitch.odb
 set block [ord::get_db_block]
 
 # a constraint that matches nothing stops the flow
@@ -26,8 +26,8 @@ if {$unconstrained ne ""} {
     error "unconstrained endpoints in the flow SDC"
 }
 
-global_placement -timing_driven -density $place_density
-
+# global placement and scan stitching came before; the stitched scan nets
+# are repaired with the rest
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design

@@ -19,8 +19,32 @@ foreach vt {LVT RVT SLVT} {
         $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
 
-# the first Liberty read sets the units of the SDC (ps, fF); the macro's is in ns and pF
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+    lappend fast_libs \
+        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+}
+
+# the first Liberty read sets the units of the SDC (ps, fF); the macro's is in
+# ns and pF; it has only a typical view, so both corners read it
 lappend slow_libs $platform_dir/lib/NLDM/fakeram7_256x256.lib
+lappend fast_libs $platform_dir/lib/NLDM/fakeram7_256x256.lib
+
+# both corners in one session, slow first
+proc read_corner_views {} {
+    define_corners slow fast
+    read_views
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+}
 
 proc read_views {{libs {}}} {
     read_lef $::tech_lef
@@ -108,3 +132,40 @@ set bump_pad 16.0
 # placement
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# scan chains: equal-count vertical strips, split into sub-columns where
+# flops are scan_cluster_gap um apart (a macro column) or wider than
+# scan_column_width
+set scan_chains 16
+set scan_cluster_gap 10.0
+set scan_column_width 20.0
+set scan_spread_limit 5.0
+
+# clock tree: LVT cells only; the platform's clock wire estimate (51 ohm/um)
+# is far above M5's 19, so the tree is sized with M5's resistance and capacitance
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 40
+set clock_cluster_diameter 80
+set clock_buffer_distance 80
+set clock_gate_cell ICGx4_ASAP7_75t_L
+# a gated net whose flops spread wider than this (half-perimeter, um) gets a
+# tree of its own below its gate; every other gate drives its flops directly
+set wide_gated_span 60.0
+# each macro clock pin gets its own buffer, hung on the register tree where
+# its pin arrives this much before the flop mean at the slow corner (ps)
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_lead 45.0
+set macro_clock_reach 60.0
+# leaf balancing: every leaf driver's flops meet this percentile of the
+# flops' arrivals after the tree, within the window (ps)
+set clock_target_percentile 90
+set clock_balance_window 12.0
+set clock_balance_rounds 8
+# chains that a tree net may take beyond its own loads
+set clock_hooks_per_net 3
+
+# timing repair after the tree, ps
+set setup_margin 5
+set hold_margin 10
