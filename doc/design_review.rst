@@ -20,88 +20,88 @@ The state column says what that test or run has shown so far; the README gives t
      - high
      - A phase never reads a word that the previous phase still writes: at 16 and 32 lanes set 0 starts at word 0, 128 or 256, whichever lies clear of every slot's last set-1 writes; at 64 lanes every phase change waits 8 cycles for the pipeline to drain.
      - bench run ``iterations`` (cases adjacent1, adjacent3, reverse3, wrap2)
-     - STATE_DR1
+     - passes (commit 6b33819)
    * - DR-2
      - Idle banks' clock gates stay shut in BIST and reset, so their collars never run and their macros read as good.
      - high
      - Leaf gates only; each enable is function OR BIST OR reset.
      - bench run ``bist`` (BIST after a pass with n = 1); fault ``idle_bank_cell``
-     - STATE_DR2
+     - passes; the fault fails the bench
    * - DR-3
      - The next pass's syndromes or LLRs, offered during a pass or BIST, overwrite stores that are still in use.
      - high
      - Engine states; ``bm_tready`` low and LLR headers held in RUNNING, DRAINING and BIST; loaded flags set only by whole correct packets.
      - bench runs ``overlap`` and ``errors``
-     - STATE_DR3
+     - passes
    * - DR-4
      - A long egress stall lets the next pass rewrite messages that the prior packet has not yet sent.
      - high
      - A pass ends only with its last prior beat; the next pass's requests wait for IDLE.
      - bench run ``longstall``
-     - STATE_DR4
+     - passes
    * - DR-5
      - iterations = 0, n = 0 or two equal sector indices are accepted and hang the engine or corrupt the priors.
      - medium
      - Such a parameter write is a bad packet: no change, counted.
      - bench run ``errors``
-     - STATE_DR5
+     - passes
    * - DR-6
      - A BIST start or a parameter write made while busy is lost, and old BIST results read as current.
      - medium
      - Requests wait at their header; a rising ``tst_bist_start`` is latched; ``tst_bist_done`` falls when a request is accepted.
      - bench runs ``overlap`` and ``bist``
-     - STATE_DR6
+     - passes
    * - DR-7
      - M6 and M8 run the same way, so a grid of M5, M6, M8 and M9 is open; macro power was counted twice.
      - high
      - M7 straps join M6 to M8; 2 mW is added to each macro for 5 mW in all; feed points at a 50 um bump pitch on M9.
      - sign-off checks grid and ir in bist mode, power report's macro total
-     - STATE_DR7
+     - grid built with M7 straps and feed points written; IR not run yet
    * - DR-8
      - Clock gates above buffer trees lead their flops by 120 to 150 ps and push the far bank past 350 ps of insertion.
      - high
      - Leaf gates of at most 32 flops with no buffer below; macros clocked 40 to 50 ps early at SS.
      - the project's clock script at every corner after the tree
-     - STATE_DR8
+     - open: a trial tree gave 573 ps and 248 ps at SS
    * - DR-9
      - A core sized from the synthesised netlist ends above 53% once scan, tree, taps and repair are added.
      - medium
      - Core area = (macro area + 1.25 x synthesised cell area) / 0.53.
      - the project's utilisation script on the routed database
-     - STATE_DR9
+     - 52.2% after placement; routed database not yet built
    * - SR-1
      - A syndrome beat taken in IDLE starts LOADING one cycle before the read channel's parameter write, which then waits forever with the LLRs queued behind it.
      - high
      - Parameter writes are taken in LOADING and clear the slots' loaded flags; a BIST-start packet in LOADING is consumed and latched.
      - bench run ``overlap``
-     - STATE_SR1
+     - passes
    * - SR-2
      - With three slots the LLRs take 6,147 cycles while both syndrome sets take 1,024, so the next pass's syndromes overwrite the current ones during LOADING.
      - high
      - ``bm_tready`` stays low from the beat that completes the loaded pair until the pass ends.
      - bench run ``overlap``
-     - STATE_SR2
+     - passes
    * - SR-3
      - The collar multiplexer drives only the macro, and BIST compares ``rd_out``, so neither scan nor BIST observes the functional write legs or the read register's input.
      - high
      - The BIST multiplexers sit in front of the macro-edge registers, and BIST compares the read register, so BIST exercises the functional registers and wires at the macro.
      - bench run ``bist``; BIST fault patches
-     - STATE_SR3
+     - passes; each fault patch fails the bench
    * - SR-4
      - After one misplaced ``bm_tlast`` the receiver cannot tell set 0 from set 1, and stores the sets swapped or takes the next pass's set.
      - medium
      - ``bm_tuser`` carries the set number; only a correct set 0 directly followed by a correct set 1 loads.
      - bench run ``errors``
-     - STATE_SR4
+     - passes
    * - SR-5
      - A slot that is loaded while its LLR packet is resent lets RUNNING start with the packet half written.
      - high
      - A slot's loaded flag clears when an LLR header for it is taken, and is set only at the end of a correct packet.
      - bench run ``overlap``
-     - STATE_SR5
+     - passes
    * - CR-1
      - Removing the drain at 16 and 32 lanes (to meet the latency bound at LANES 16) lets a set-0 read overtake a pending set-1 write when a slot's set-1 offset lies just below slot 0's, and a set-0 start word of 0 then reads stale m1.
      - high
      - The start word of set 0 is chosen per pass among 0, 128 and 256 so that no slot's pending writes are within reach; one candidate always remains because slot 0's offset is 0 and each other offset excludes at most one.
      - bench run ``iterations`` (reverse3: offsets 511 and 510; wrap2: offsets 2 and 126); with the start word forced to 0 both fail
-     - STATE_CR1
+     - passes; the forced start word fails both
