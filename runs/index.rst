@@ -41,4 +41,14 @@ Runs
      - not run
      - 8,608.1 synthesised, 9,729.3 placed
 
+   * - 4
+     - ff20025
+     - trial clock tree, not repaired
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - as run 3
+
 WNS and TNS are setup figures at the slow corner with an ideal clock.
