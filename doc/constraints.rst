@@ -111,12 +111,12 @@ Every input, ``clk`` included, is driven by a BUFx4_ASAP7_75t_R, and every outpu
 
 The read channel and the buffer manager are balanced to the same clock insertion delay as the block.
 The port delays therefore count from the mean clock arrival at the block's registers, not from the clock port.
-The command ``at_mean_arrival clk`` of the sign-off tool's Tcl helper gives ``-clock clk`` before the clock tree is built.
+The command ``at_mean_arrival clk`` of the sign-off tool's Tcl procedures gives ``-clock clk`` before the clock tree is built.
 Once ``clock_tree_built`` is 1 it also gives ``-reference_pin``, the clock pin of the register nearest the mean arrival at every corner.
 Case analysis and the loads must be set before it is called, since both change the arrivals that it reads.
 
-Sign-off reads the helper before every SDC.
-Any other session must name the helper's file in the environment variable ``SIGNOFF_SDC_TCL``, which ``constraints/common.sdc`` and ``constraints/flow.sdc`` then source.
+Sign-off reads those procedures before every SDC.
+Any other session must name their file in the environment variable ``SIGNOFF_SDC_TCL``, which ``constraints/common.sdc`` and ``constraints/flow.sdc`` then source.
 The file is ``sdc.tcl`` in the folder above the ``bin`` folder of the ``signoff`` command.
 
 ``tst_scan_in`` and ``tst_scan_out`` are declared in the RTL, with the outputs tied low, and rewired to the scan chains in layout.
@@ -163,7 +163,7 @@ The flow must keep to these rules when it reads the file:
 
 * The file sources no other project file, because OpenROAD-flow-scripts reads a copy of it in its results folder.
   Its first line holds ``-period 943``, from which the flow takes the clock period for synthesis.
-* ``SIGNOFF_SDC_TCL`` names the helper's file, in every stage that reads the SDC.
+* ``SIGNOFF_SDC_TCL`` names the sign-off procedures' file, in every stage that reads the SDC.
 * The Liberty of fakeram7_256x256 is loaded before the SDC, so that its derate finds the cell.
   It is loaded after a standard-cell Liberty, because the first one read sets the units of the SDC and the macro's file is in ns and pF.
 * Before the clock tree, ``clock_tree_built`` is unset or 0, and the port delays count from the ideal clock.

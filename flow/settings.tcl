@@ -162,7 +162,7 @@ set macro_clock_reach 60.0
 # flops' arrivals after the tree, within the window (ps)
 set clock_target_percentile 90
 set clock_balance_window 12.0
-set clock_balance_rounds 2
+set clock_balance_rounds 8
 # chains that a tree net may take beyond its own loads
 set clock_hooks_per_net 3
 
