@@ -27,8 +27,11 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth count floorplan pdn scan_swap global_place scan_stitch place check clean FORCE
-all: place check
+.PHONY: all final synth count floorplan pdn scan_swap global_place scan_stitch place cts route fill \
+	route_timing gds check check_final clean FORCE
+all: final check
+
+final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route_timing.rpt check_final
 
 synth: $(BUILD_DIR)/1_synth.v
 count: $(BUILD_DIR)/cells.rpt
@@ -38,6 +41,11 @@ scan_swap: $(BUILD_DIR)/4_scan.odb
 global_place: $(BUILD_DIR)/5_1_global.odb
 scan_stitch: $(BUILD_DIR)/5_2_stitch.odb
 place: $(BUILD_DIR)/5_place.odb
+cts: $(BUILD_DIR)/6_cts.odb
+route: $(BUILD_DIR)/7_route.odb
+fill: $(BUILD_DIR)/final.odb
+route_timing: $(BUILD_DIR)/route_timing.rpt
+gds: $(BUILD_DIR)/final.gds
 
 # a stage's stamp is rewritten only when its inputs' content changes, so a
 # stage is redone on a change of content and never on a change of date
@@ -114,10 +122,63 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/stamp/place
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 	$(PYTHON_EXE) scripts/placement_image.py $(BUILD_DIR)/place_boxes.txt $(BUILD_DIR)/place.png
 
+# clock tree, its leaf balance and timing repair; then each corner's clock arrivals
+$(BUILD_DIR)/stamp/cts: $(BUILD_DIR)/5_place.odb $(SDC_FILE) flow/settings.tcl flow/cts.tcl \
+		flow/clock_balance.tcl flow/clock_report.tcl FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/stamp/cts
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+	$(call run,cts_clock,$(call clock_report,6_cts.odb,,cts_clock))
+
+# one corner's clock report a session: $(1) database, $(2) SPEF or empty, $(3) report name
+define clock_report
+	for corner in slow fast; do \
+		CLOCK_CORNER=$$corner CLOCK_DB=$(BUILD_DIR)/$(1) CLOCK_SPEF=$(2) \
+		CLOCK_REPORT=$(BUILD_DIR)/$(3)_$$corner.rpt $(OPENROAD) flow/clock_report.tcl || exit 1; \
+	done
+endef
+
+# global and detailed routing, signals on M2 to M7
+$(BUILD_DIR)/stamp/route: $(BUILD_DIR)/6_cts.odb $(SDC_FILE) flow/settings.tcl flow/route.tcl FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/stamp/route
+	$(call run,route,$(OPENROAD) flow/route.tcl)
+
+# filler cells, final database, DEF and netlist
+$(BUILD_DIR)/stamp/fill: $(BUILD_DIR)/7_route.odb flow/settings.tcl flow/fill.tcl FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamp/fill
+	$(call run,fill,$(OPENROAD) flow/fill.tcl)
+
+# timing at both corners with extracted parasitics
+$(BUILD_DIR)/stamp/route_timing: $(BUILD_DIR)/final.odb $(SDC_FILE) flow/settings.tcl \
+		flow/route_timing.tcl flow/clock_report.tcl FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/route_timing.rpt: $(BUILD_DIR)/stamp/route_timing
+	$(call run,route_timing,$(OPENROAD) flow/route_timing.tcl)
+	$(call run,route_clock,$(call clock_report,final.odb,$(BUILD_DIR)/final.spef,route_clock))
+
+# GDS streamed by KLayout from the final DEF, and a picture of it
+$(BUILD_DIR)/stamp/gds: $(BUILD_DIR)/final.odb flow/stream_gds.py flow/layout_image.py FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/stamp/gds
+	$(call run,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/final.def $@)
+	$(call run,layout_image,$(PYTHON_EXE) flow/layout_image.py $@ $(BUILD_DIR)/final.png)
+
 check: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/cells.rpt
 	scripts/utilisation $(BUILD_DIR)/5_place.odb
 	scripts/slvt_share $(BUILD_DIR)/5_place.odb
 	scripts/check_floorplan $(BUILD_DIR)/5_place.odb
+
+check_final: $(BUILD_DIR)/final.odb
+	scripts/utilisation $(BUILD_DIR)/final.odb
+	scripts/slvt_share $(BUILD_DIR)/final.odb
+	scripts/check_floorplan $(BUILD_DIR)/final.odb
 
 clean:
 	rm -rf build/woad_tpr

@@ -156,7 +156,7 @@ set wide_gated_span 60.0
 # each macro clock pin gets its own buffer, hung on the register tree where
 # its pin arrives this much before the flop mean at the slow corner (ps)
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-set macro_clock_lead 45.0
+set macro_clock_lead 50.0
 set macro_clock_reach 60.0
 # leaf balancing: every leaf driver's flops meet this percentile of the
 # flops' arrivals after the tree, within the window (ps)
@@ -166,6 +166,14 @@ set clock_balance_rounds 8
 # chains that a tree net may take beyond its own loads
 set clock_hooks_per_net 3
 
+# global routing: the platform's own share of each layer held back
+set routing_layer_adjustment 0.25
+
+# filler cells, widest first
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # timing repair after the tree, ps
 set setup_margin 5
-set hold_margin 10
+set hold_margin 8
+set hold_cells {HB*xp67_ASAP7_75t_*}
+set hold_buffer_percent 30
