@@ -51,4 +51,14 @@ Runs
      - not run
      - as run 3
 
+   * - 5
+     - 9430420
+     - clock tree with setup and hold repair
+     - +7.5 (placement parasitics)
+     - 0
+     - +9.4 slow, +3.1 fast
+     - not routed
+     - not run
+     - as run 3
+
 WNS and TNS are setup figures at the slow corner with an ideal clock.

@@ -24,7 +24,8 @@ Figures come from the commit named in each row and the run records in `runs/`.
 | SLVT share | at most 32% | 15.9% placed | run 3 |
 | setup at placement, SS, ideal clock | -47 ps or better | +10.7 ps, TNS 0 | run 3 |
 | scan chains | 16, lengths within 5% | 952 to 953 flops, 0.1% | run 3 |
-| insertion delay and skew | 350 ps and 80 ps | not met yet (trial tree) | run 4 |
+| insertion delay and skew | 350 ps and 80 ps | 539 ps and 202 ps at SS, 360 ps and 145 ps at FF | run 5 |
+| setup and hold after the tree, placement parasitics | 0 ps | setup +7.5 ps SS; hold +9.4 ps SS, +3.1 ps FF | run 5 |
 | static IR drop, bist mode | at most 2% | not run | |
 
 ## Build and test
@@ -34,7 +35,7 @@ The tools needed are OpenROAD, Yosys, Verilator, Icarus Verilog 13, KLayout, Ope
 | Command | What it does |
 |---|---|
 | `make ci` | the test: model tests, case check, four-state reset check, `signoff --only lock,design,bench,coverage,mutants,faults`, the flow through placement with the floorplan checks, and `signoff --early` on the placed database |
-| `make` | synthesis, floorplan, grid, scan swap, placement with scan stitching, checks |
+| `make` | every stage to the GDS: synthesis, floorplan, grid, scan swap, placement with scan stitching, clock tree, routing, fill, GDS, checks (routing and GDS not yet run to the end) |
 | `make synth floorplan pdn scan_swap place` | one stage at a time; each saves its database in `build/woad_tpr` |
 | `python3 model/gen_cases.py` | writes the bench's cases into `tests/cases` |
 | `scripts/scan_flush` | shift-mode flush of all 16 chains on the latest database |
@@ -58,6 +59,6 @@ Closed, with `signoff run --only` at commit 6b33819:
 
 Open:
 
-- Clock tree: a trial tree gave 573 ps of insertion and 248 ps of skew at SS, against 350 ps and 80 ps.
+- Clock tree: the cts stage gives 539 ps of insertion and 202 ps of skew at SS (360 and 145 at FF), against 350 ps and 80 ps; setup and hold are repaired to positive slack with placement parasitics.
 - Routing, GDS, and every sign-off check that needs them (gatesim on the final netlist, equivalence, timing at both corners in every mode, power, IR drop, DRC, LVS) have not been run.
 - The RTL is not frozen.
