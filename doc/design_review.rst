@@ -62,7 +62,7 @@ The state column says what that test or run has shown so far; the README gives t
      - high
      - Leaf gates of at most 32 flops with no buffer below; macros clocked 40 to 50 ps early at SS.
      - the project's clock script at every corner after the tree
-     - open: a trial tree gave 573 ps and 248 ps at SS
+     - open: the cts stage gives 539 ps and 202 ps at SS (run 5)
    * - DR-9
      - A core sized from the synthesised netlist ends above 53% once scan, tree, taps and repair are added.
      - medium
