@@ -1,10 +1,10 @@
 Woad-TPR floorplan
 ==================
 
-``woad_tpr`` is one flat block of 449.280 x 280.800 um, an outline of 1.6:1 with its long side east-west.
+``woad_tpr`` is one flat block of 445.824 x 278.640 um, an outline of 1.6:1 with its long side east-west.
 Its 19 macros stand in seven columns, and the standard cells fill the west strip, the three bank spines and the hub between them.
 The floorplan is made by ``flow/floorplan.tcl`` and the power grid by ``flow/pdn.tcl``, from the settings in ``flow/settings.tcl``.
-Every figure below comes from the first run on the synthesised netlist at 32 lanes (``build/woad_tpr/floorplan.rpt`` and ``pdn.rpt``).
+Every figure below comes from the run on the synthesised netlist at 16 lanes (``build/woad_tpr/floorplan.rpt`` and ``pdn.rpt``).
 
 Size
 ----
@@ -24,25 +24,29 @@ Scan flops, the clock tree, taps and timing repair add 8 to 24% to the synthesis
    * - macro area, 19 x 33.25 x 84 um
      - 53,067.0 um2
    * - synthesised standard-cell area
-     - 9,324.1 um2
+     - 8,622.7 um2
    * - core area from the formula
-     - 122,117.1 um2
+     - 120,463.0 um2
    * - core margin on each side
      - 2.16 um
    * - die, W = 1.6 H
-     - 449.280 x 280.800 um
+     - 445.824 x 278.640 um
    * - core
-     - (2.160, 2.160) to (447.120, 278.640), 444.960 x 276.480 um, 123,022.5 um2
+     - (2.160, 2.160) to (443.664, 276.480), 441.504 x 274.320 um, 121,113.4 um2
    * - utilisation after placement (scripts/utilisation)
      - 52.22%
+   * - standard-cell area after routing
+     - 10,647.0 um2, 1.235 times the synthesised area
+   * - utilisation after routing (scripts/utilisation)
+     - 52.96%
 
 The die height solves (1.6 H - 2m)(H - 2m) = A_core for a margin m of 2.16 um.
 It is then rounded to 2.16 um, which is 8 rows of 0.27 um and 45 M4 tracks of 0.048 um, and the width to 0.432 um, which is 8 sites of 0.054 um and 9 M5 tracks.
-The rounding leaves the aspect at 1.6000 and the core 0.7% above the formula.
-The core holds a column of three macros (252 um) with 24 um to spare.
+The rounding leaves the aspect at 1.6000 and the core 0.5% above the formula.
+The core holds a column of three macros (252 um) with 22 um to spare.
 
 The formula is applied again to each new netlist, so the outline follows the RTL.
-It will be derived again from the first routed run, whose cell area replaces 1.25 times the synthesised one.
+The first routed run grew the cell area 1.235 times, close to the 1.25 assumed, and filled 52.96% of the core.
 
 Columns
 -------
@@ -50,7 +54,7 @@ Columns
 From west to east the core holds the west strip, bank 0, bank 1, the hub and bank 2.
 A bank is a column of three macros facing east, a spine, and a column of three macros facing west, so that each macro's pins face its twin across the spine.
 Banks 0 and 1 stand back to back.
-The width that the six bank columns leave (245.46 um) is shared by the west strip, the three spines and the hub in the proportion 30:30:30:30:100 of their nominal widths.
+The width that the six bank columns leave (242.00 um) is shared by the west strip, the three spines and the hub in the proportion 30:30:30:30:100 of their nominal widths.
 
 .. list-table::
    :header-rows: 1
@@ -61,24 +65,24 @@ The width that the six bank columns leave (245.46 um) is shared by the west stri
      - Contents
    * - west strip
      - 2.160
-     - 33.26
+     - 32.83
      - ingress, egress, configuration, reset, clock entry
    * - bank 0
-     - 35.424
-     - 99.78
-     - macros facing east, spine of 33.28 um, macros facing west
+     - 34.992
+     - 99.35
+     - macros facing east, spine of 32.85 um, macros facing west
    * - bank 1
-     - 135.216
-     - 99.78
+     - 134.352
+     - 99.35
      - the same, abutting bank 0 (14 nm apart)
    * - hub
-     - 234.994
-     - 111.47
+     - 233.698
+     - 110.17
      - syndrome macro at the north edge, check-node array, sequencer, BIST controller
    * - bank 2
-     - 346.464
-     - 99.78
-     - the same as bank 0, ending 0.878 um inside the core's east edge
+     - 343.872
+     - 99.35
+     - the same as bank 0, ending 0.446 um inside the core's east edge
 
 Macros
 ------
@@ -100,118 +104,118 @@ Origins are on a grid of 0.432 um in x and 2.16 um in y, so the macro pins lie o
      - y2 (um)
    * - u_bank0/u_llr0/u_sram/u_macro
      - MY
-     - 35.424
-     - 194.400
-     - 68.674
-     - 278.400
+     - 34.992
+     - 192.240
+     - 68.242
+     - 276.240
    * - u_bank0/u_llr1/u_sram/u_macro
      - R0
-     - 101.952
-     - 194.400
-     - 135.202
-     - 278.400
+     - 101.088
+     - 192.240
+     - 134.338
+     - 276.240
    * - u_bank0/u_m0_0/u_sram/u_macro
      - MY
-     - 35.424
-     - 99.360
-     - 68.674
-     - 183.360
+     - 34.992
+     - 97.200
+     - 68.242
+     - 181.200
    * - u_bank0/u_m0_1/u_sram/u_macro
      - R0
-     - 101.952
-     - 99.360
-     - 135.202
-     - 183.360
+     - 101.088
+     - 97.200
+     - 134.338
+     - 181.200
    * - u_bank0/u_m1_0/u_sram/u_macro
      - MY
-     - 35.424
+     - 34.992
      - 2.160
-     - 68.674
+     - 68.242
      - 86.160
    * - u_bank0/u_m1_1/u_sram/u_macro
      - R0
-     - 101.952
+     - 101.088
      - 2.160
-     - 135.202
+     - 134.338
      - 86.160
    * - u_bank1/u_llr0/u_sram/u_macro
      - MY
-     - 135.216
-     - 194.400
-     - 168.466
-     - 278.400
+     - 134.352
+     - 192.240
+     - 167.602
+     - 276.240
    * - u_bank1/u_llr1/u_sram/u_macro
      - R0
-     - 201.744
-     - 194.400
-     - 234.994
-     - 278.400
+     - 200.448
+     - 192.240
+     - 233.698
+     - 276.240
    * - u_bank1/u_m0_0/u_sram/u_macro
      - MY
-     - 135.216
-     - 99.360
-     - 168.466
-     - 183.360
+     - 134.352
+     - 97.200
+     - 167.602
+     - 181.200
    * - u_bank1/u_m0_1/u_sram/u_macro
      - R0
-     - 201.744
-     - 99.360
-     - 234.994
-     - 183.360
+     - 200.448
+     - 97.200
+     - 233.698
+     - 181.200
    * - u_bank1/u_m1_0/u_sram/u_macro
      - MY
-     - 135.216
+     - 134.352
      - 2.160
-     - 168.466
+     - 167.602
      - 86.160
    * - u_bank1/u_m1_1/u_sram/u_macro
      - R0
-     - 201.744
+     - 200.448
      - 2.160
-     - 234.994
+     - 233.698
      - 86.160
    * - u_bank2/u_llr0/u_sram/u_macro
      - MY
-     - 346.464
-     - 194.400
-     - 379.714
-     - 278.400
+     - 343.872
+     - 192.240
+     - 377.122
+     - 276.240
    * - u_bank2/u_llr1/u_sram/u_macro
      - R0
-     - 412.992
-     - 194.400
-     - 446.242
-     - 278.400
+     - 409.968
+     - 192.240
+     - 443.218
+     - 276.240
    * - u_bank2/u_m0_0/u_sram/u_macro
      - MY
-     - 346.464
-     - 99.360
-     - 379.714
-     - 183.360
+     - 343.872
+     - 97.200
+     - 377.122
+     - 181.200
    * - u_bank2/u_m0_1/u_sram/u_macro
      - R0
-     - 412.992
-     - 99.360
-     - 446.242
-     - 183.360
+     - 409.968
+     - 97.200
+     - 443.218
+     - 181.200
    * - u_bank2/u_m1_0/u_sram/u_macro
      - MY
-     - 346.464
+     - 343.872
      - 2.160
-     - 379.714
+     - 377.122
      - 86.160
    * - u_bank2/u_m1_1/u_sram/u_macro
      - R0
-     - 412.992
+     - 409.968
      - 2.160
-     - 446.242
+     - 443.218
      - 86.160
    * - u_syn/u_collar/u_sram/u_macro
      - R0
-     - 274.320
-     - 194.400
-     - 307.570
-     - 278.400
+     - 272.160
+     - 192.240
+     - 305.410
+     - 276.240
 
 The syndrome macro is centred in the hub under the ``bm_t*`` pins, with its pins facing west into the hub.
 
@@ -228,7 +232,7 @@ Taps
 ----
 
 ``tapcell`` places ``TAPCELL_ASAP7_75t_L`` at both ends of every row and at most 25 um apart along it, against the kit's rule of a tap within 30 um of every cell.
-The run placed 14,666 tap and end cells (427.7 um2).
+The run placed 14,554 tap and end cells (10,800 end cells and 3,754 taps, 424.4 um2).
 
 Pins
 ----
@@ -247,7 +251,7 @@ The order is the one in the interface's section Test pins and pin order.
    * - west, north to south
      - M4
      - 136
-     - pitch 1.968 um, ``clk`` at 140.4 um, the die's mid-height
+     - pitch 1.968 um, ``clk`` at 139.308 um, the die's mid-height
    * - north, west to east
      - M5
      - 68
@@ -312,7 +316,7 @@ Feed points
 The grid is fed from flip-chip bumps on a 50 um array centred on the die, 9 columns by 6 rows, VDD and VSS alternating as on a checkerboard, so that 27 bumps serve each rail.
 Each bump has a pad of 16 x 16 um.
 A bump feeds the M9 straps of its own rail that pass under its pad, at the pad's middle and at its north and south edges, and nowhere else.
-The run gave 126 feed points for VDD and 117 for VSS.
+The run gave 117 feed points for VDD and 126 for VSS.
 
 ``flow/pdn.tcl`` writes them to ``build/woad_tpr/feed_points.toml`` in the form of the sign-off configuration's power sources, one list a rail, each point a layer and x and y in um:
 

@@ -1,9 +1,10 @@
 Woad-TPR physical flow
 ======================
 
-``woad_tpr`` is synthesised by OpenROAD-flow-scripts and then taken through the team's own Tcl stages in OpenROAD, up to a detailed-placed database.
+``woad_tpr`` is synthesised by OpenROAD-flow-scripts and then taken through the team's own Tcl stages in OpenROAD, from the floorplan to a routed, filled database, and streamed to GDS by KLayout.
 The ``Makefile`` at the repository's root runs the stages.
-``make`` builds every stage and runs the floorplan checks, ``make synth floorplan pdn scan_swap place`` builds them one at a time, and ``make clean`` removes ``build/woad_tpr``.
+``make`` builds every stage through ``final.gds`` and ``route_timing.rpt`` and runs the checks on the placed and on the final database.
+``make final`` builds the same without the checks of the placed database, ``make place`` stops after detailed placement (the CI's target), each stage's target builds it and the stages before it, and ``make clean`` removes ``build/woad_tpr``.
 ``FLOW_HOME`` must name the flow folder of OpenROAD-flow-scripts, as on the machines of the project.
 Every OpenROAD run uses 8 threads.
 
@@ -37,13 +38,45 @@ Stages
      - ``flow/scan_swap.tcl``
      - ``3_pdn.odb``
      - ``4_scan.odb``, ``scan_swap.rpt``
+   * - ``global_place``
+     - ``flow/global_place.tcl``
+     - ``4_scan.odb``, ``constraints/flow.sdc``
+     - ``5_1_global.odb``
+   * - ``scan_stitch``
+     - ``flow/scan_stitch.tcl``
+     - ``5_1_global.odb``
+     - ``5_2_stitch.odb``, ``scan_chains.txt``, ``scan_chains.rpt``
    * - ``place``
      - ``flow/place.tcl``, ``scripts/placement_image.py``
-     - ``4_scan.odb``, ``constraints/flow.sdc``
+     - ``5_2_stitch.odb``, ``constraints/flow.sdc``
      - ``5_place.odb``, ``place.rpt``, ``place.png``
+   * - ``cts``
+     - ``flow/cts.tcl``, ``flow/clock_balance.tcl``, ``flow/clock_report.tcl``
+     - ``5_place.odb``, ``constraints/flow.sdc``
+     - ``6_1_tree.odb``, ``6_cts.odb``, ``cts.rpt``, ``cts_clock_slow.rpt``, ``cts_clock_fast.rpt``
+   * - ``route``
+     - ``flow/route.tcl``
+     - ``6_cts.odb``, ``constraints/flow.sdc``
+     - ``7_1_global.odb``, ``7_route.odb``, ``route.rpt``, ``route_drc.rpt``, ``antenna.rpt``
+   * - ``fill``
+     - ``flow/fill.tcl``
+     - ``7_route.odb``
+     - ``final.odb``, ``final.def``, ``final.v``, ``fill.rpt``
+   * - ``route_timing``
+     - ``flow/route_timing.tcl``, ``flow/clock_report.tcl``
+     - ``final.odb``, ``constraints/flow.sdc``
+     - ``final.spef``, ``route_timing.rpt``, ``route_clock_slow.rpt``, ``route_clock_fast.rpt``
+   * - ``gds``
+     - ``flow/stream_gds.py``, ``flow/layout_image.py``
+     - ``final.def``
+     - ``final.gds``, ``final.png``
    * - ``check``
      - ``scripts/utilisation``, ``scripts/slvt_share``, ``scripts/check_floorplan``
      - ``5_place.odb``
+     - nothing; each fails on a miss
+   * - ``check_final``
+     - the same
+     - ``final.odb``
      - nothing; each fails on a miss
 
 All stages also read ``flow/settings.tcl``, which holds the views and the settings of every stage.
@@ -113,18 +146,106 @@ OpenROAD's ``scan_replace`` is not used, because it crashes on ASAP7.
 Placement
 ---------
 
-``flow/place.tcl`` reads the flow SDC (``constraints/flow.sdc``) at the slow corner, with the platform's wire resistance and capacitance.
-It stops if the SDC names an object that does not exist or leaves an endpoint unconstrained.
+Placement is split so that the scan chains are stitched between global placement and the repair that follows it.
+``flow/global_place.tcl`` and ``flow/place.tcl`` read the flow SDC (``constraints/flow.sdc``) at the slow corner, with the platform's wire resistance and capacitance.
+Each stops if the SDC names an object that does not exist or leaves an endpoint unconstrained.
 
-#. Timing-driven global placement at a target density of 0.60.
-#. Buffers on every input and output port, then ``repair_design`` for slew, capacitance and long wires.
-#. Detailed placement, ``repair_timing -setup``, and detailed placement again, then ``check_placement``.
+#. ``global_place``: timing-driven global placement at a target density of 0.60.
+#. ``scan_stitch``: the scan chains, by location (see Scan chains).
+#. ``place``: buffers on every input and output port, ``repair_design`` for slew, capacitance and long wires (the stitched scan nets among them), detailed placement, ``repair_timing -setup``, detailed placement again, then ``check_placement``.
 
 The SDC in ps and fF takes its units from the first Liberty file read, so the macro's Liberty, in ns and pF, is read last.
 The clock is ideal at this stage: slack includes the 28 ps of setup uncertainty and the derates of 5% on cells and nets and 10% on the macros, but no skew.
 
 ``place.rpt`` gives the worst slack, the total negative slack, the worst slack of each unit's endpoints, and the five worst paths.
 ``place.png`` draws the placed cells coloured by unit, with the macros in grey.
+
+Scan chains
+-----------
+
+``flow/scan_stitch.tcl`` puts every scan flop (``SDFH*``) on one of 16 chains, from ``tst_scan_in[i]`` to ``tst_scan_out[i]``.
+
+* The flops are sorted by x and cut into 16 vertical strips of equal count, so chain lengths differ by one flop at most.
+  Strip i, counted from the west, is chain i, the order of the chain pins along the south edge.
+* A strip is split into sub-columns where no flop stands for 10 um (a macro column lies there) and where it is wider than 20 um.
+  The number of sub-columns is made even, and the chain runs up the first, down the next and so on, so that it ends at the south edge beside its start.
+* A sub-column is run as a serpentine in horizontal bands, each band crossed in the other direction from the last.
+  A band is sqrt(3 / density) high, the height that makes a serpentine through uniformly spread points shortest.
+* SI of the first flop is on ``tst_scan_in[i]``, SI of each other flop on the QN net of the flop before it, and ``tst_scan_out[i]`` on the QN net of the last.
+  The RTL ties ``tst_scan_out`` low through a buffer: the tie cell is removed and the buffer kept as the port's buffer.
+  The single tie of the swap stage, which held every SI low, is removed.
+* SDFH has only QN, so every flop inverts.
+  Flop j of a chain, 0 at the scan input, holds the scan-in bit inverted j times, and a chain of odd length delivers each bit inverted at its scan output.
+  ``scan_chains.txt`` gives each chain's length, ports and parity, then its flops in order from the scan input.
+
+The stage fails if a flop is off the chains, an SI is still tied, or the lengths spread by more than 5% of the longest.
+``scan_chains.rpt`` gives each chain's length, x range, parity, the Manhattan length from flop to flop, and the distance from each chain pin to the chain's end.
+The scan enable of every flop and the clock gates' test enable come from ``tst_scan_en`` as synthesised.
+
+Clock tree
+----------
+
+``flow/cts.tcl`` reads both corners: the platform's SS Liberty files of the three threshold voltages as ``slow`` and its FF files as ``fast``, each with the macro's Liberty (it has only a typical view).
+Clock wires are estimated with M5's resistance and capacitance (``set_wire_rc -clock -layer M5``), since the platform's own clock estimate (51 ohm/um) is far above M5's 19 ohm/um and builds a slow, oversized tree.
+
+#. The 19 macros' ``clk`` pins are disconnected, so that the tree builder makes no separate macro tree clocked ahead of the flops.
+#. Every clock gate becomes ``ICGx4_ASAP7_75t_L``: LVT, as the architecture's clock cells, and large enough to drive 32 flops with no buffer below it.
+#. ``clock_tree_synthesis`` with LVT buffers only (``BUFx4``, ``BUFx8``, ``BUFx12``, root ``BUFx12``; the RVT and SLVT buffers are barred while it runs, so its wire repair takes LVT too), sink clusters of at most 40 sinks and 80 um, buffers at most 80 um apart.
+   It is given ``-clk_nets`` with the root net and the gated nets whose flops spread over more than 60 um (half-perimeter); every other gate's net gets no tree, so the gate is a leaf driving its flops directly.
+   The wide gated nets are registers that placement pulls across a macro column, such as the stage registers between a bank and the hub.
+#. ``flow/clock_balance.tcl`` balances the tree at its leaves (below).
+#. ``clock_tree_built`` is set to 1 and the flow SDC is read again, so the port budgets count from the mean register arrival; clocks are propagated.
+#. ``repair_design``, ``repair_timing -setup``, and ``repair_timing -hold`` at both corners at once, with a setup margin of 5 ps and a hold margin of 8 ps.
+   Hold repair may use the platform's hold buffers ``HB*xp67``, which the platform's list of barred cells (``*xp*``) otherwise keeps out: at the fast corner ``BUFx2`` gives only a few ps a cell, and an earlier run with it stopped at the limit of buffers (RSZ-0060) with hold still failing.
+#. Detailed placement, then a second, smaller round of the same repair and detailed placement, since legalising moves cells.
+
+On a placement of the 16-lane netlist, the tree builder alone left the flops' arrivals spread by about 190 ps at the slow corner (-61 to +131 ps about their mean), with gates' flops up to 130 ps late and 42% of the flops within 15 ps of the mean.
+``flow/clock_balance.tcl`` balances that spread at the leaves.
+A control is a leaf driver (a clock gate, or a tree buffer that drives flops) or a macro clock pin.
+Each control takes its clock from a tap of the ungated tree (the input pin of a tree buffer) through a chain of 0 to 4 ``BUFx4_ASAP7_75t_L``:
+
+* The target is the 90th percentile of the flops' arrivals after the tree, so that most controls are delayed and few need an earlier tap.
+  A macro pin's target is 50 ps before it, so that the macros' 50 ps hold is met by the clock, not by hold buffers on their 5,000 inputs.
+* Round 0 chooses each control's tap and chain length by a model of buffer and wire delay, among the taps within 60 um.
+  Later rounds step a chain one buffer shorter or longer by the measured error; a control that is late with no chain left tries an earlier tap once, undone if it did worse; a control that returns to a state met before is fixed in the best of its states.
+* A tap net takes at most 3 chains beyond its own loads, and a chain on another net starts with a buffer at the tap, so the upper tree sees one more input and no long wire.
+* All errors are measured before any change of a round, at the slow corner with placement parasitics, since each change upsets the rest until the parasitics are estimated again.
+
+``6_1_tree.odb`` is the balanced tree before the SDC is read again.
+``cts.rpt`` gives the balance rounds, each macro's chain and arrival, the slack before and after each repair, and the cells by family.
+``flow/clock_report.tcl`` runs once for each corner, in a session with that corner alone, and writes ``cts_clock_slow.rpt`` and ``cts_clock_fast.rpt``: the late rising arrival at every flop, gate and macro clock pin, their means, the insertion delay (latest sink), the skew over all of them, the spread of the flops about their mean and the share within 15 ps, then OpenSTA's ``report_clock_skew`` and ``report_clock_latency``.
+
+Routing
+-------
+
+``flow/route.tcl`` reads both corners and the flow SDC with ``clock_tree_built`` at 1.
+Signals route on M2 to M7 and clock nets on M4 to M7 (``set_routing_layers``), so M8 and M9 carry only the power grid; M1 holds the cells' pins and rails.
+Each layer keeps the platform's global-route adjustment of 0.25.
+
+#. ``global_route`` with up to 50 congestion iterations.
+   The stage stops unless the final congestion report's total overflow is 0, and ``congestion.rpt`` then lists the congested cells.
+#. On the global routes' parasitics: ``repair_design``, ``repair_timing -setup`` and ``-hold`` as in the clock tree stage, detailed placement, and the changed nets routed again (``global_route -start_incremental`` and ``-end_incremental``).
+#. ``detailed_route``; its remaining violations are in ``route_drc.rpt`` and counted in ``route.rpt``.
+#. ``check_antennas``: the kit's LEF has no antenna rules, so it has nothing to find; it runs all the same, and its summary is in ``route.rpt`` and ``antenna.rpt``.
+
+``congestion.rpt`` is written only when global routing overflows, and OpenROAD run without its window draws no congestion map, so a run without overflow leaves no map.
+
+Fill, database and GDS
+----------------------
+
+``flow/fill.tcl`` fills every gap of every row with ``FILLER_ASAP7_75t_L`` and ``FILLERxp5_ASAP7_75t_L``, which carry only the rails, joins their supply pins, checks the placement, and writes ``final.odb``, ``final.def`` and ``final.v``.
+``fill.rpt`` gives the instances and area of cells, taps, macros and fill, and the utilisation.
+
+``flow/stream_gds.py`` (KLayout's Python module, ``$PYTHON_EXE``) streams ``final.def`` to ``final.gds`` as the flow's own ``def2stream`` does: the platform's ``asap7.lyt`` gives the layer map, the LEF files of the technology, the three cell libraries and the macro are read with the DEF, each cell's LEF view is replaced by the cell's GDS from the platform (``asap7sc7p5t_28_{L,R,SL}_220121a.gds``), and the instances stay cell references under the top cell ``woad_tpr``.
+The kit ships no GDS of ``fakeram7_256x256``, so its cell stays empty, a black box; any other cell without layout stops the stage.
+``flow/layout_image.py`` draws ``final.gds`` with the platform's layer colours as ``final.png``.
+
+Timing after routing
+--------------------
+
+``flow/route_timing.tcl`` extracts the parasitics of ``final.odb`` with the platform's rules (``rcx_patterns.rules``), writes ``final.spef``, reads it for each corner, and reads the flow SDC with ``clock_tree_built`` at 1.
+``route_timing.rpt`` gives the worst and total negative slack for setup and hold at each corner, the count of failing endpoints, and the five worst setup and five worst hold paths of each corner.
+``route_clock_slow.rpt`` and ``route_clock_fast.rpt`` are the clock reports on the extracted parasitics.
 
 Checks
 ------
@@ -139,12 +260,13 @@ Checks
    * - ``scripts/slvt_share``
      - SLVT cells (``*_SL``) at most 32% of the standard cells, taps left out; reads a database or a netlist
    * - ``scripts/check_floorplan``
-     - an outline of 1.6:1, utilisation within 3 points of 53%, each macro's orientation and column by bank, the spines, the west strip, the hub and the syndrome macro's place, no row in a halo, the 12 blockages, no short row, each pin's edge, layer and order, ``clk`` at mid-height, signal and clock layers within M1 to M7 in ``flow/settings.tcl``, and every register a scan flop whose enable comes from ``tst_scan_en`` through buffers
+     - an outline of 1.6:1, utilisation within 3 points of 53%, each macro's orientation and column by bank, the spines, the west strip, the hub and the syndrome macro's place, no row in a halo, the 12 blockages, no short row, each pin's edge, layer and order, ``clk`` at mid-height, signal and clock layers within M1 to M7 in ``flow/settings.tcl``, every register a scan flop whose enable comes from ``tst_scan_en`` through buffers, and the 16 scan chains traced from each ``tst_scan_in[i]`` to its ``tst_scan_out[i]`` through buffers and hold buffers, every scan flop on one of them once, lengths within 5%
 
 Results
 -------
 
-The first run on the RTL at 32 lanes gave these figures.
+The run on the RTL at 16 lanes gave these figures.
+Each comes from the report named beside it in ``build/woad_tpr``.
 
 .. list-table::
    :header-rows: 1
@@ -152,38 +274,77 @@ The first run on the RTL at 32 lanes gave these figures.
    * - Stage
      - Run time
    * - synth
-     - 81 s
+     - 69 s
    * - count
      - 3 s
    * - floorplan
-     - 11 s
+     - 9 s
    * - pdn
-     - 147 s
+     - 144 s
    * - scan_swap
-     - 3 s
+     - 2 s
+   * - global_place
+     - 376 s
+   * - scan_stitch
+     - 2 s
    * - place
-     - 512 s
+     - 45 s
+   * - cts (and its two clock reports)
+     - 321 s (54 s)
+   * - route
+     - 3,988 s
+   * - fill
+     - 36 s
+   * - route_timing (and its two clock reports)
+     - 128 s (133 s)
+   * - gds (and the picture)
+     - 19 s (19 s)
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - synthesised cells (macros included)
-     - 69,596, of which 16,271 flops and 446 clock gates
    * - synthesised standard-cell area
-     - 9,324.1 um2
-   * - standard-cell area after placement
-     - 10,744.3 um2, and 427.7 um2 of taps
-   * - utilisation after placement
-     - 52.22%
-   * - SLVT share after placement
-     - 14.92% (10,506 of 70,410 cells)
-   * - worst setup slack, slow corner, ideal clock
-     - +7.1 ps
-   * - total negative slack
-     - 0 ps
+     - 8,622.7 um2
+   * - scan chains (``scan_chains.rpt``)
+     - 16, 951 or 952 flops each (spread 0.11%), 15,231 flops, 100% on chains; 8 chains of odd parity
+   * - worst setup slack after placement, slow corner, ideal clock (``place.rpt``)
+     - +11.9 ps, total negative slack 0
+   * - clock gates (``cts.rpt``)
+     - 418, all ``ICGx4_ASAP7_75t_L``; 23 with a tree of their own below them
+   * - leaf balance (``cts.rpt``)
+     - 494 controls, 390 within 12 ps of the target after 8 rounds, 601 chain buffers
+   * - hold buffers after the tree (``HB4xp67``)
+     - 6,923
+   * - slack after the tree's repair, placement parasitics (``cts.rpt``)
+     - slow: setup +7.5 ps, hold +9.4 ps; fast: setup +172.3 ps, hold +3.1 ps
+   * - clock at the slow corner, placement parasitics (``cts_clock_slow.rpt``)
+     - flop mean 489.9 ps, latest sink 539.2 ps, skew over flops, gates and macros 202.5 ps; flops spread 110.5 ps, 90.3% within 15 ps of their mean; gates 57.3 ps and macros 39.3 ps before the flop mean
+   * - clock at the fast corner, placement parasitics (``cts_clock_fast.rpt``)
+     - flop mean 316.4 ps, latest sink 359.7 ps, skew 145.0 ps; 88.4% of flops within 15 ps; gates 31.7 ps and macros 24.1 ps early
+   * - global route (``route.rpt``)
+     - 10.03% of the resources of M2 to M7 used, total overflow 0, 886,485 um of wire
+   * - detailed route (``route.rpt``)
+     - 0 violations; 0 antenna violations (the kit has no antenna rules)
+   * - utilisation after routing (``fill.rpt``)
+     - 52.96%: 72,486 cells (10,647.0 um2), 14,554 taps (424.4 um2), 19 macros; 1,611,062 fillers
+   * - timing after routing, extracted, slow corner (``route_timing.rpt``)
+     - setup WNS +13.7 ps, TNS 0; hold WNS -16.9 ps, TNS -117.2 ps, 24 failing endpoints
+   * - timing after routing, extracted, fast corner (``route_timing.rpt``)
+     - setup WNS +210.1 ps, TNS 0; hold WNS -18.0 ps, TNS -205.3 ps, 56 failing endpoints
+   * - clock after routing, extracted, slow corner (``route_clock_slow.rpt``)
+     - flop mean 415.6 ps, latest sink 468.4 ps, skew 196.1 ps; flops spread 121.3 ps, 56.3% within 15 ps; gates 58.2 ps and macros 48.0 ps early
+   * - clock after routing, extracted, fast corner (``route_clock_fast.rpt``)
+     - flop mean 265.2 ps, latest sink 312.0 ps, skew 141.3 ps; 74.4% of flops within 15 ps; gates 32.9 ps and macros 31.4 ps early
+   * - GDS (``gds.log``)
+     - ``final.gds``, top cell ``woad_tpr``, 199 cells; ``fakeram7_256x256`` an empty black box
 
+The extracted hold slack came out 26 to 30 ps below the global routes' estimate (+13.1 and +7.9 ps after the global-route repair), so the routed block misses hold at 80 endpoints by up to 18 ps.
+A run that repaired hold at global route with 30 ps more margin met 17,778 endpoints below it and had not finished its first repair pass after 18 minutes, so it was stopped; the routed block still needs a hold repair on extracted parasitics.
+The clock tree misses the architecture's bounds: insertion delay is 468 ps at the slow corner and 312 ps at the fast one against 350 ps, and the skew over flops, gates and macro pins is 196 ps and 141 ps against 80 ps.
+The flops alone spread over 121 ps at the slow corner; the balance was made on placement estimates, and the routed wires moved 34 points of the flops out of the 15 ps window.
+The macros are 48 ps before the flop mean at the slow corner and 31 ps at the fast one, as the architecture plans.
 
 The synthesised cells by unit and kind (``cells.rpt``):
 
@@ -211,35 +372,35 @@ The synthesised cells by unit and kind (``cells.rpt``):
      - 17
      - 1.2
    * - u_bank0
-     - 4,210
-     - 117
-     - 793
-     - 4,589
+     - 4,066
+     - 113
+     - 815
+     - 4,573
      - 0
-     - 7,327
+     - 7,288
      - 6
-     - 17,042
-     - 2284.9
+     - 16,861
+     - 2233.6
    * - u_bank1
-     - 3,954
-     - 109
-     - 786
-     - 4,794
+     - 3,810
+     - 105
+     - 723
+     - 4,559
      - 0
-     - 7,401
+     - 6,986
      - 6
-     - 17,050
-     - 2237.2
+     - 16,189
+     - 2128.5
    * - u_bank2
-     - 3,954
-     - 109
-     - 786
-     - 4,794
+     - 3,810
+     - 105
+     - 723
+     - 4,559
      - 0
-     - 7,401
+     - 6,986
      - 6
-     - 17,050
-     - 2237.2
+     - 16,189
+     - 2128.5
    * - u_bist
      - 36
      - 0
@@ -261,45 +422,45 @@ The synthesised cells by unit and kind (``cells.rpt``):
      - 272
      - 40.0
    * - u_cfg
-     - 333
+     - 334
      - 9
-     - 174
-     - 166
+     - 180
+     - 180
      - 2
-     - 773
+     - 753
      - 0
-     - 1,457
-     - 201.4
+     - 1,458
+     - 201.9
    * - u_cnode
-     - 1,250
-     - 39
-     - 494
-     - 1,247
+     - 626
+     - 21
+     - 244
+     - 594
      - 0
-     - 5,414
+     - 2,718
      - 0
-     - 8,444
-     - 1064.3
+     - 4,203
+     - 536.8
    * - u_egress
-     - 1,416
-     - 42
-     - 223
-     - 405
+     - 1,486
+     - 44
+     - 298
+     - 437
      - 0
-     - 1,782
+     - 2,148
      - 0
-     - 3,868
-     - 662.5
+     - 4,413
+     - 728.2
    * - u_ingress
      - 236
      - 4
-     - 63
-     - 162
+     - 62
+     - 161
      - 0
-     - 456
+     - 457
      - 0
-     - 921
-     - 127.2
+     - 920
+     - 127.6
    * - u_reset
      - 12
      - 0
@@ -311,38 +472,36 @@ The synthesised cells by unit and kind (``cells.rpt``):
      - 36
      - 5.2
    * - u_seq
-     - 133
+     - 94
      - 0
-     - 84
-     - 107
+     - 82
+     - 120
      - 0
-     - 684
+     - 1,017
      - 0
-     - 1,008
-     - 126.0
+     - 1,313
+     - 159.4
    * - u_syn
-     - 644
+     - 628
      - 17
-     - 78
-     - 753
+     - 81
+     - 737
      - 0
-     - 730
+     - 714
      - 1
-     - 2,223
-     - 310.0
+     - 2,178
+     - 304.8
    * - total
-     - 16,271
-     - 446
-     - 3,538
-     - 17,152
+     - 15,231
+     - 418
+     - 3,265
+     - 16,055
      - 3
-     - 32,167
+     - 29,266
      - 19
-     - 69,596
-     - 9324.1
+     - 64,257
+     - 8622.7
 
 Inverters are a quarter of the cells, because the flops have only an inverted output (QN).
 
-The worst path runs from the input ``rc_out_ready`` through ``u_egress`` and ``u_cfg`` to the register ``u_bm_rx/bm_tready``.
-It spends 380 ps of input delay and 505 ps of logic and wire across the die.
-Inside the banks, the worst endpoint has 123 ps of slack.
+The worst path after placement runs from ``u_ingress/read_pointer`` to ``u_cfg/response[0].data[23]``, with 11.9 ps of slack at the slow corner with an ideal clock.

@@ -4,8 +4,16 @@ read_views
 read_db $build_dir/7_route.odb
 set block [ord::get_db_block]
 
-# plain fillers in every gap; they carry only the rails, so the routes stand
-filler_placement $fill_cells
+# plain fillers in every gap; they carry only the rails, so the routes stand;
+# a gap takes fillers of its neighbours' threshold voltage, so each named
+# filler comes in all three
+set fillers {}
+foreach cell $fill_cells {
+    foreach vt {L R SL} {
+        lappend fillers [regsub {_[A-Z]+$} $cell _$vt]
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -70,11 +70,8 @@ lappend summary {*}[timing_summary "after repair"]
 puts [join [lrange $summary end-1 end] \n]
 write_db $build_dir/7_1_global.odb
 
-detailed_route \
-    -output_drc $build_dir/route_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -verbose 1
+# the layers are set_routing_layers' above
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 
 # the router's own violations, from its report
 set violations 0
