@@ -61,4 +61,14 @@ Runs
      - not run
      - as run 3
 
+   * - 6
+     - 70e3f82
+     - routed, filled, GDS
+     - +13.7 slow (extracted)
+     - 0
+     - -16.9 slow, -18.0 fast
+     - 0
+     - 0 router violations; kit DRC not run
+     - 10,647.0 routed
+
 WNS and TNS are setup figures at the slow corner with an ideal clock.

@@ -24,7 +24,9 @@ Figures come from the commit named in each row and the run records in `runs/`.
 | SLVT share | at most 32% | 15.9% placed | run 3 |
 | setup at placement, SS, ideal clock | -47 ps or better | +10.7 ps, TNS 0 | run 3 |
 | scan chains | 16, lengths within 5% | 952 to 953 flops, 0.1% | run 3 |
-| insertion delay and skew | 350 ps and 80 ps | 539 ps and 202 ps at SS, 360 ps and 145 ps at FF | run 5 |
+| insertion delay and skew | 350 ps and 80 ps | 468 ps and 196 ps at SS, 312 ps and 141 ps at FF, routed | run 6 |
+| routed setup / hold, extracted | 0 ps | setup +13.7 ps SS; hold -16.9 ps SS, -18.0 ps FF (80 endpoints) | run 6 |
+| routed utilisation | 53% | 52.96% | run 6 |
 | setup and hold after the tree, placement parasitics | 0 ps | setup +7.5 ps SS; hold +9.4 ps SS, +3.1 ps FF | run 5 |
 | static IR drop, bist mode | at most 2% | not run | |
 
@@ -60,5 +62,5 @@ Closed, with `signoff run --only` at commit 6b33819:
 Open:
 
 - Clock tree: the cts stage gives 539 ps of insertion and 202 ps of skew at SS (360 and 145 at FF), against 350 ps and 80 ps; setup and hold are repaired to positive slack with placement parasitics.
-- Routing, GDS, and every sign-off check that needs them (gatesim on the final netlist, equivalence, timing at both corners in every mode, power, IR drop, DRC, LVS) have not been run.
+- Routing and GDS ran (run 6: no overflow, no router violations), but hold misses at 80 endpoints by up to 18 ps, and the whole `signoff` run (gatesim on the final netlist, equivalence, timing in every mode, power, IR drop, DRC, LVS) has not been run on it.
 - The RTL is not frozen.
