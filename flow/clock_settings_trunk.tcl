@@ -7,12 +7,14 @@ set clock_rule_width 0.160
 set clock_rule_spacing 0.072
 set clock_route_layers M6-M7
 
-# the estimate of every clock net above the leaves (kohm/um, fF/um): the
-# platform's M7 resistance at 0.032 um (12.53 ohm/um) scaled to 0.160 um; M6
-# gives 2.37. The capacitance is the
-# kit's minimum-width figure for M6 (0.176) plus the plate capacitance of the
-# added 0.128 um to M5 and M7, about 0.07
-set clock_wire_resistance 2.51e-3
+# the estimate of every clock net above the leaves (kohm/um, fF/um). The
+# kit's extraction rules give the 0.160 um wire its minimum-width resistance,
+# and run 9's tree, balanced at the width-scaled 2.51 ohm/um, read 116 ps of
+# skew extracted against 61.5 ps estimated. At 6.6 ohm/um the estimate of
+# run 9's tree meets its extracted latest arrival. The capacitance
+# is the kit's minimum-width figure for M6 (0.176) plus the plate capacitance
+# of the added 0.128 um to M5 and M7, about 0.07
+set clock_wire_resistance 6.6e-3
 set clock_wire_capacitance 0.245
 
 # typical views, for the clock-pin slew that sign-off holds at the typical corner

@@ -45,7 +45,8 @@ proc setup_slack {pin} {
     return [get_property [get_pins $pin] slack_max]
 }
 
-extract_and_read $build_dir/7_route.spef
+set spef $build_dir/7_route.spef
+extract_and_read $spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set summary [timing_summary "routed, extracted"]
@@ -65,15 +66,16 @@ set eco_rounds 2
 set buffer_count 0
 set round_lines {}
 set skipped {}
+set slew_errors {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set slew_pins [llength [slew_violating_pins]]
     set failing [hold_endpoints $eco_hold_margin]
-    if {![dict size $failing]} {
+    if {![dict size $failing] && !$slew_pins} {
         break
     }
     # a later round costs a whole detailed route (37 min in run 7), so it
     # runs only for a real miss, not for an endpoint inside the margin
-    if {$round > 1 && ![dict size [hold_endpoints 0.0]]} {
+    if {$round > 1 && ![dict size [hold_endpoints 0.0]] && !$slew_pins} {
         break
     }
 
@@ -88,10 +90,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 
     global_route -start_incremental
-    # repair_design on the routed database stopped run 9 with RSZ-0074 (a
-    # global-route tree it could not build for u_seq/_0445_), so the round
-    # places hold buffers only and the slew misses are reported, not repaired
     set slew_cells 0
+    if {$slew_pins} {
+        lassign [repair_routed_slew $spef] slew_changed slew_message
+        set slew_cells [llength $slew_changed]
+        if {$slew_message ne ""} {
+            lappend slew_errors "round $round: $slew_message"
+        }
+        # resized drivers and new buffers move hold slack, so the endpoints
+        # are taken again
+        set failing [hold_endpoints $eco_hold_margin]
+    }
     set inserted 0
     dict for {pin slack} $failing {
         set pin_object [get_pins -quiet $pin]
@@ -137,7 +146,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -end_incremental
     detailed_route -output_drc $build_dir/hold_eco_drc_$round.rpt -verbose 1
 
-    extract_and_read $build_dir/7_eco.spef
+    set spef $build_dir/7_eco.spef
+    extract_and_read $spef
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
     lappend round_lines "round $round: $slew_pins pins over the slew limit, $slew_cells cells added or resized; [dict size $failing] endpoints below $eco_hold_margin ps, $inserted buffers"
@@ -172,6 +182,11 @@ write_db $build_dir/7_eco.odb
 set report [open $build_dir/hold_eco.rpt w]
 puts $report [join $round_lines \n]
 puts $report "hold buffers $buffer_count"
+puts $report "slew repair stops: [llength $slew_errors]"
+foreach line $slew_errors {
+    puts $report "  $line"
+}
+puts $report "pins over the slew limit after the last round: [llength [slew_violating_pins]]"
 puts $report "endpoints left without a buffer: [llength $skipped]"
 foreach line $skipped {
     puts $report "  $line"

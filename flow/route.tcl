@@ -62,16 +62,22 @@ puts [join $summary \n]
 
 # repair on the global routes, then route those nets again
 global_route -start_incremental
-# extraction read up to 2.3 times the estimated slew on run 7's high-fanout
-# nets, so the repair keeps a margin below the Liberty's 320 ps
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Run 9's four nets over 320 ps read 1.18 to 1.75 times their global-route
+# estimate once extracted: 114 loads on one BUFx10 (1.75), and INVx1 or
+# SDFHx1 driving 82 to 96 um over macros (1.18 to 1.45). This repair holds
+# the estimate 35% below the limit (208 ps) and splits every net of more
+# than 32 loads, since the crowded 114-load net read the largest ratio.
+set grt_slew_margin 35
+set grt_max_fanout 32
+set_max_fanout $grt_max_fanout [current_design]
+repair_design -slew_margin $grt_slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use_cells
 # hold buffers drive their loads' wires too
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $grt_slew_margin -cap_margin $cap_margin
 region_join $block
 detailed_placement -max_displacement $fence_displacement
 global_route -end_incremental

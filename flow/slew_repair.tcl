@@ -169,18 +169,31 @@ proc report_slew_nets {file} {
 
 # slew and capacitance repair on the extracted parasitics, inside the ECO's
 # global_route -start_incremental; new and resized cells are left PLACED so
-# that detailed_placement moves only them. Returns the changed instances.
-proc repair_routed_slew {} {
+# that detailed_placement moves only them. Returns the changed instances, or
+# an error message as its second element when repair_design stopped.
+proc repair_routed_slew {spef} {
     set block [ord::get_db_block]
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [$inst getMaster]
     }
 
+    # repair_design estimates each net it changes from the parasitics source
+    # last set. With the global routes as that source, run 9's routed
+    # database stopped it with RSZ-0074 (a route that no longer reached every
+    # pin of u_seq/_0445_). The changed nets are therefore estimated from
+    # placement, and every other net keeps its extracted parasitics.
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
     # a hold buffer that drives a long wire may be sized up here, which
     # takes back some of its delay; the hold ECO that follows in the same
     # round sees the new slack and adds a buffer at the endpoint
-    repair_design -slew_margin $::slew_margin_percent -cap_margin $::cap_margin_percent
+    set message ""
+    if {[catch {repair_design -slew_margin $::slew_margin_percent -cap_margin $::cap_margin_percent} message]} {
+        puts "slew repair stopped: $message"
+    }
 
     set changed {}
     foreach inst [$block getInsts] {
@@ -192,5 +205,5 @@ proc repair_routed_slew {} {
             lappend changed $inst
         }
     }
-    return $changed
+    return [list $changed $message]
 }
