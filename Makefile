@@ -28,12 +28,12 @@ ORFS_REPORTS := $(BUILD_DIR)/orfs/reports/asap7/woad_tpr/base
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .DELETE_ON_ERROR:
-# the routed database outlives a failure of the ECO that follows it in the
-# same session, an hour of detailed routing
-.PRECIOUS: $(BUILD_DIR)/7_route.odb
+# an hour of detailed routing, and each ECO round's database, outlive a
+# failure of what follows them
+.PRECIOUS: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_eco.odb
 
 .PHONY: all final synth count floorplan pdn scan_swap global_place scan_stitch place tree scan_order cts route fill \
-	route_timing gds check check_final clean FORCE
+	eco route_timing gds check check_final clean FORCE
 all: final check views
 
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route_timing.rpt $(BUILD_DIR)/congestion.png check_final
@@ -50,6 +50,7 @@ tree: $(BUILD_DIR)/6_1_tree.odb
 scan_order: $(BUILD_DIR)/6_2_order.odb
 cts: $(BUILD_DIR)/6_cts.odb
 route: $(BUILD_DIR)/7_route.odb
+eco: $(BUILD_DIR)/7_eco.odb
 fill: $(BUILD_DIR)/final.odb
 route_timing: $(BUILD_DIR)/route_timing.rpt
 gds: $(BUILD_DIR)/final.gds
@@ -165,18 +166,22 @@ define clock_report
 	done
 endef
 
-# global and detailed routing, signals on M2 to M7, then hold buffers in
-# front of the endpoints that extraction shows failing, in the same session
+# global and detailed routing, signals on M2 to M7
 $(BUILD_DIR)/stamp/route: $(BUILD_DIR)/6_cts.odb $(SDC_DEPS) flow/settings.tcl flow/route.tcl \
-		flow/hold_eco.tcl flow/region_join.tcl flow/slew_repair.tcl \
-		flow/clock_settings_trunk.tcl flow/clock_route_rules.tcl FORCE
+		flow/region_join.tcl flow/clock_settings_trunk.tcl flow/clock_route_rules.tcl FORCE
 	$(call stamp)
 
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/stamp/route
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
-$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_route.odb
-	test -f $@
+# setup, slew and hold repair on the extracted routed database, and the
+# changed nets routed again, in a session of its own
+$(BUILD_DIR)/stamp/eco: $(BUILD_DIR)/7_route.odb $(SDC_DEPS) flow/settings.tcl flow/eco.tcl \
+		flow/slew_repair.tcl flow/region_join.tcl flow/clock_settings_trunk.tcl flow/clock_route_rules.tcl FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/stamp/eco
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
 # filler cells, final database, DEF and netlist
 $(BUILD_DIR)/stamp/fill: $(BUILD_DIR)/7_eco.odb flow/settings.tcl flow/fill.tcl FORCE

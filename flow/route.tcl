@@ -122,5 +122,3 @@ puts $report "detailed route violations $violations"
 puts $report "antenna check: [string trim $antenna_messages]"
 close $report
 puts "detailed route violations $violations"
-
-source [file join [file dirname [info script]] hold_eco.tcl]

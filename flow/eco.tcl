@@ -1,0 +1,325 @@
+# The routed-database ECO, a session of its own on 7_route.odb: setup, slew
+# and hold repair on the extracted parasitics, the new and changed cells
+# legalised among locked ones, the wires of every net they touch removed, and
+# those nets routed again. A second round runs in the same session, where
+# the router keeps its routes and routes only the changed nets.
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_settings_trunk.tcl]
+
+set stage_start [clock seconds]
+read_corner_views
+read_db $build_dir/7_route.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+source [file join [file dirname [info script]] region_join.tcl]
+set_global_routing_layer_adjustment $signal_layers $routing_layer_adjustment
+source [file join [file dirname [info script]] clock_route_rules.tcl]
+# the routing session's repair held every net to 32 loads (flow/route.tcl)
+set_max_fanout 32 [current_design]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+source [file join [file dirname [info script]] slew_repair.tcl]
+
+# the kit has one set of extraction rules, so both corners read one SPEF
+proc extract_and_read {spef} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc timing_summary {label} {
+    set lines {}
+    foreach corner {slow fast} {
+        lappend lines [format "%-22s %-4s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f" $label $corner \
+            [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+            [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    }
+    return $lines
+}
+
+# worst hold slack of every endpoint below the margin, over both corners
+proc hold_endpoints {margin} {
+    set worst [dict create]
+    foreach corner {slow fast} {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_full_name [get_property $path_end endpoint]]
+            set slack [get_property $path_end slack]
+            if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+                dict set worst $pin $slack
+            }
+        }
+    }
+    return $worst
+}
+
+proc setup_slack {pin} {
+    return [get_property [get_pins $pin] slack_max]
+}
+
+# each instance's master and origin, to find what a round changed
+proc instance_states {block} {
+    set states [dict create]
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+    }
+    return $states
+}
+
+# signal nets of every instance that is new, resized or moved since states
+proc changed_nets {block states} {
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $states $name] && [dict get $states $name] eq
+                [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+set spef $build_dir/7_route.spef
+extract_and_read $spef
+set summary [timing_summary "routed, extracted"]
+puts [join $summary \n]
+report_slew_nets $build_dir/slew_routed.rpt
+
+# hold buffers in front of each failing endpoint, the smallest that covers
+# the miss at the fast corner and leaves the setup margin at the slow one;
+# delays are the RVT cells' at a light load, in ps
+set eco_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set eco_fast_delay {12 19 27 35}
+set eco_slow_delay {24 38 53 70}
+set eco_hold_margin 5.0
+set eco_setup_margin 10.0
+set eco_rounds 2
+# a hold buffer for a macro pin stands this far west of the macro, in the
+# channel by its pins (um)
+set macro_pin_offset 1.0
+
+set buffer_count 0
+set round_lines {}
+set skipped {}
+set slew_errors {}
+set setup_errors {}
+set placement_retries {}
+# the incremental router of this session: its first call routes every net
+# globally, so that the rounds' changes can be routed against the rest
+global_route -start_incremental
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set slew_pins [llength [slew_violating_pins]]
+    set failing [hold_endpoints $eco_hold_margin]
+    set setup_wns [worst_slack -corner slow -max]
+    if {![dict size $failing] && !$slew_pins && $setup_wns >= 0} {
+        break
+    }
+    # a later round costs a detailed route, so it runs only for a real
+    # miss, not for an endpoint inside the margin
+    if {$round > 1 && ![dict size [hold_endpoints 0.0]] && !$slew_pins && $setup_wns >= 0} {
+        break
+    }
+    if {$round > 1} {
+        global_route -start_incremental
+    }
+
+    # every cell placed before this round stays where it is; only new and
+    # resized cells move
+    set before [instance_states $block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+
+    # setup on the extracted wires; the nets that the repair changes are
+    # estimated from placement. Buffer removal, pin swaps and cloning are
+    # left out: each changes a net without a new or resized cell to show it.
+    set setup_cells 0
+    if {$setup_wns < 0} {
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
+        if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+                -skip_pin_swap -skip_gate_cloning -skip_buffer_removal} message]} {
+            lappend setup_errors "round $round: $message"
+        }
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+                if {[$inst getPlacementStatus] eq "LOCKED"} {
+                    $inst setPlacementStatus PLACED
+                }
+                incr setup_cells
+            }
+        }
+    }
+
+    set slew_cells 0
+    if {$slew_pins} {
+        lassign [repair_routed_slew $spef] slew_changed slew_message
+        set slew_cells [llength $slew_changed]
+        if {$slew_message ne ""} {
+            lappend slew_errors "round $round: $slew_message"
+        }
+    }
+    # new and resized cells move hold slack, so the endpoints are taken again
+    set failing [hold_endpoints $eco_hold_margin]
+
+    set inserted 0
+    dict for {pin slack} $failing {
+        set pin_object [get_pins -quiet $pin]
+        if {$pin_object eq ""} {
+            lappend skipped "$pin: a port, no buffer"
+            continue
+        }
+        set need [expr {$eco_hold_margin - $slack}]
+        set room [expr {[setup_slack $pin] - $eco_setup_margin}]
+        set choice -1
+        for {set i 0} {$i < [llength $eco_cells]} {incr i} {
+            if {[lindex $eco_slow_delay $i] > $room} {
+                break
+            }
+            set choice $i
+            if {[lindex $eco_fast_delay $i] >= $need} {
+                break
+            }
+        }
+        if {$choice < 0} {
+            lappend skipped [format "%s: hold %.1f ps, setup room %.1f ps" $pin $slack $room]
+            continue
+        }
+
+        # the buffer stands by its load pin; the run 9 session put it at the
+        # load's origin, which for a macro is inside it, and legalisation
+        # found no site within reach (DPL-0036)
+        set iterm [sta::sta_to_db_pin $pin_object]
+        set load [$iterm getInst]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set x [[$load getBBox] xMin]
+            set y [[$load getBBox] yMin]
+        }
+        if {[[$load getMaster] isBlock]} {
+            set x [expr {[[$load getBBox] xMin] - round($macro_pin_offset * $dbu)}]
+        }
+        incr buffer_count
+        insert_buffer -buffer_cell [lindex $eco_cells $choice] \
+            -load_pins $pin_object -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name hold_eco_$buffer_count -net_name hold_eco_net_$buffer_count
+        incr inserted
+    }
+
+    region_join $block
+    # a cell that finds no site among the locked ones within reach: the
+    # legalisation runs again with every cell free to make room, and the
+    # wires of whatever it moved are routed again below
+    if {[catch {detailed_placement -max_displacement $fence_displacement} message]} {
+        lappend placement_retries "round $round: $message"
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        detailed_placement -max_displacement $fence_displacement
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set rerouted [changed_nets $block $before]
+    foreach net $rerouted {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/eco_drc_$round.rpt -verbose 1
+
+    set spef $build_dir/7_eco.spef
+    extract_and_read $spef
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    lappend round_lines "round $round: setup WNS $setup_wns ps, $setup_cells cells added or resized;\
+        $slew_pins pins over the slew limit, $slew_cells cells added or resized;\
+        [dict size $failing] endpoints below $eco_hold_margin ps, $inserted buffers; [llength $rerouted] nets routed again"
+    lappend summary {*}[timing_summary "after round $round"]
+    puts [join [lrange $summary end-1 end] \n]
+
+    # a round takes a detailed route, so each is kept
+    write_db $build_dir/7_eco.odb
+}
+
+# the router's own violations of the last round
+set last_drc $build_dir/eco_drc_[expr {$round - 1}].rpt
+if {$round == 1} {
+    set violations "none, nothing routed"
+} elseif {![file exists $last_drc]} {
+    set violations "unknown, the router wrote no report"
+} else {
+    set violations 0
+    set drc [open $last_drc]
+    foreach line [split [read $drc] \n] {
+        if {[string match {violation type:*} [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $drc
+}
+
+set remaining [hold_endpoints 0.0]
+report_slew_nets $build_dir/slew_eco.rpt
+write_db $build_dir/7_eco.odb
+
+set report [open $build_dir/eco.rpt w]
+puts $report [join $round_lines \n]
+puts $report "hold buffers $buffer_count"
+puts $report "setup repair stops: [llength $setup_errors]"
+foreach line $setup_errors {
+    puts $report "  $line"
+}
+puts $report "slew repair stops: [llength $slew_errors]"
+foreach line $slew_errors {
+    puts $report "  $line"
+}
+puts $report "legalisations run again with every cell free: [llength $placement_retries]"
+foreach line $placement_retries {
+    puts $report "  $line"
+}
+puts $report "pins over the slew limit after the last round: [llength [slew_violating_pins]]"
+puts $report "endpoints left without a buffer: [llength $skipped]"
+foreach line $skipped {
+    puts $report "  $line"
+}
+puts $report [join $summary \n]
+puts $report "hold endpoints still failing: [dict size $remaining]"
+dict for {pin slack} $remaining {
+    puts $report [format "  %s %.1f" $pin $slack]
+}
+puts $report "detailed route violations $violations"
+puts $report "eco stage [expr {[clock seconds] - $stage_start}] s"
+close $report
+
+# a miss that the rounds left is the stage's failure; the database stays
+if {$violations ne "none, nothing routed" && $violations != 0} {
+    error "ECO: $violations detailed route violations, eco_drc_[expr {$round - 1}].rpt"
+}
