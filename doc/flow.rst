@@ -63,12 +63,16 @@ Stages
      - ``6_2_order.odb``, ``constraints/flow.sdc``
      - ``6_cts.odb``, ``cts.rpt``, ``cts_clock_slow.rpt``, ``cts_clock_fast.rpt``
    * - ``route``
-     - ``flow/route.tcl``, ``flow/clock_route_rules.tcl``, ``flow/hold_eco.tcl``, ``flow/slew_repair.tcl``
+     - ``flow/route.tcl``, ``flow/clock_route_rules.tcl``
      - ``6_cts.odb``, ``constraints/flow.sdc``
      - ``7_1_global.odb``, ``7_route.odb``, ``route.rpt``, ``route_drc.rpt``, ``antenna.rpt``
+   * - ``eco``
+     - ``flow/eco.tcl``, ``flow/slew_repair.tcl``
+     - ``7_route.odb``, ``constraints/flow.sdc``
+     - ``7_eco.odb``, ``7_eco.spef``, ``eco.rpt``, ``slew_routed.rpt``, ``slew_eco.rpt``
    * - ``fill``
      - ``flow/fill.tcl``
-     - ``7_route.odb``
+     - ``7_eco.odb``
      - ``final.odb``, ``final.def``, ``final.v``, ``fill.rpt``
    * - ``route_timing``
      - ``flow/route_timing.tcl``, ``flow/clock_report.tcl``
@@ -225,25 +229,25 @@ A layer's usage in a tile is the length of routed wire on that layer in the tile
 ``congestion.txt`` gives each layer's mean, 95th percentile and highest tile.
 The script stops on a DEF without routed wires, an unparsed statement or an unknown layer; ``make ci`` runs it on the hand-written cases in ``tests/cases/congestion``, one good and one without a NETS section, which must fail.
 
-Hold repair after routing
--------------------------
+Repair after routing
+--------------------
 
-Extracted hold comes out 26 to 30 ps below the global routes' estimate, so hold is repaired again on the routed database, as a scripted ECO.
-``flow/route.tcl`` sources ``flow/hold_eco.tcl`` after ``detailed_route`` and after writing ``7_route.odb``.
-The ECO runs in the routing session because the detailed router keeps its routes in memory there and routes only the changed nets; a ``detailed_route`` in a new session on the routed database routes every net again over the old wires (over 700,000 violations at a fifth of the first pass, seen twice).
+Extraction reads setup, hold and slew differently from the global routes' estimate, so the routed database is repaired again, as a scripted stage of its own (``make eco``, ``flow/eco.tcl``).
+Run 10 read setup -22.1 ps at SS after routing (global route: -8.6 ps), hold -7.0 ps at FF, and no pin over 320 ps.
 
 #. The database is extracted with the platform's rules and the flow SDC is read again at both corners.
-#. Every endpoint whose hold slack at either corner is below 5 ps gets one hold buffer (``HB1xp67`` to ``HB4xp67``, RVT) in front of its pin.
-   The smallest buffer that covers the miss at the fast corner is taken, as long as the endpoint keeps 10 ps of setup slack at the slow corner; an endpoint without that room is listed and left alone.
-#. Every cell placed before the ECO is locked, so detailed placement moves only the new buffers.
-#. ``global_route -start_incremental`` and ``-end_incremental`` route the changed and new nets, and a second ``detailed_route`` completes them.
-#. ``flow/slew_repair.tcl`` lists each net over the slew limit on the extracted parasitics (``slew_routed.rpt`` before, ``slew_eco.rpt`` after). Its ``repair_design`` on the routed database stopped run 9 with RSZ-0074, so the round does not call it.
-#. The database is extracted again; a second round runs only for an endpoint below 0 ps, since a round costs a whole detailed route.
+#. Setup: ``repair_timing -setup`` on the extracted parasitics; the nets that it changes are estimated from placement. Only sizing, threshold swaps and buffering are allowed, since buffer removal, pin swaps and cloning change a net without a new or resized cell to show it.
+#. Slew: ``repair_design`` on the same parasitics, when a pin is over the limit (``flow/slew_repair.tcl``; ``slew_routed.rpt`` before, ``slew_eco.rpt`` after). With the global routes as its source it stopped run 9 with RSZ-0074.
+#. Hold: every endpoint whose hold slack at either corner is below 5 ps gets one hold buffer (``HB1xp67`` to ``HB4xp67``, RVT) by its pin; for a macro pin, 1 um west of the macro's edge.
+   The smallest buffer that covers the miss at the fast corner is taken, as long as the endpoint keeps 10 ps of setup slack at the slow corner; an endpoint without that room, or a port, is listed and left alone.
+#. Every cell placed before the round is locked, so detailed placement moves only new and resized cells; if one finds no site within reach, the legalisation runs again with every cell free.
 #. New cells of the west strip's units join its fence before the detailed placement.
+#. A ``detailed_route`` in a new session does not take the database's wires as its own: with only the changed nets' wires removed, run 10's first try stood at 1.1 million violations at 30% of the first pass (two earlier sessions passed 700,000). The first round therefore removes every signal wire and routes the block again on the incremental global routes.
+#. The database is extracted again. A second round runs in the same session only for a real miss (hold or setup below 0 ps, or a slew pin); there the router keeps its routes, and only the changed nets' wires are removed.
 
-``hold_eco.rpt`` lists the rounds, the buffers, the endpoints left alone, the slack after each round, the endpoints still failing and the router's violations.
-The stage writes ``7_eco.odb`` after each round, since a round's detailed route takes as long as the first (36.8 minutes in run 7).
-The routing session peaks at 29 GB, so it must run alone on a 48 GB machine; in run 7 a sign-off run started beside it and the kernel stopped the stage in round 2.
+``eco.rpt`` lists the rounds, the cells and buffers of each, the endpoints left alone, the slack after each round, the endpoints still failing and the router's violations; violations left by the last round fail the stage.
+The stage writes ``7_eco.odb`` after each round; it is precious, like ``7_route.odb``.
+Routing sessions peak at 16 to 29 GB, so they must run alone on a 48 GB machine; in run 7 a sign-off run started beside one and the kernel stopped it.
 
 Fill, database and GDS
 ----------------------

@@ -1,8 +1,8 @@
 # The routed-database ECO, a session of its own on 7_route.odb: setup, slew
 # and hold repair on the extracted parasitics, the new and changed cells
-# legalised among locked ones, the wires of every net they touch removed, and
-# those nets routed again. A second round runs in the same session, where
-# the router keeps its routes and routes only the changed nets.
+# legalised among locked ones, and the block routed again on the incremental
+# global routes. A second round runs in the same session, where the router
+# keeps its routes and routes only the changed nets.
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock_settings_trunk.tcl]
 
@@ -110,8 +110,8 @@ set eco_slow_delay {24 38 53 70}
 set eco_hold_margin 5.0
 set eco_setup_margin 10.0
 set eco_rounds 2
-# a hold buffer for a macro pin stands this far west of the macro, in the
-# channel by its pins (um)
+# a hold buffer for a macro pin stands this far outside the macro's pin
+# edge, in the channel by its pins (um)
 set macro_pin_offset 1.0
 
 set buffer_count 0
@@ -209,9 +209,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             continue
         }
 
-        # the buffer stands by its load pin; the run 9 session put it at the
-        # load's origin, which for a macro is inside it, and legalisation
-        # found no site within reach (DPL-0036)
+        # the buffer stands by its load pin; run 10's routing session put it
+        # at the load's origin, which for a macro is inside it, and
+        # legalisation found no site within reach (DPL-0036)
         set iterm [sta::sta_to_db_pin $pin_object]
         set load [$iterm getInst]
         lassign [$iterm getAvgXY] found x y
@@ -219,8 +219,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             set x [[$load getBBox] xMin]
             set y [[$load getBBox] yMin]
         }
+        # a macro's pins lie on its west edge, or on its east edge when it
+        # is mirrored (MY); the buffer stands outside the edge nearer the pin
         if {[[$load getMaster] isBlock]} {
-            set x [expr {[[$load getBBox] xMin] - round($macro_pin_offset * $dbu)}]
+            set box [$load getBBox]
+            if {2 * $x > [$box xMin] + [$box xMax]} {
+                set x [expr {[$box xMax] + round($macro_pin_offset * $dbu)}]
+            } else {
+                set x [expr {[$box xMin] - round($macro_pin_offset * $dbu)}]
+            }
         }
         incr buffer_count
         insert_buffer -buffer_cell [lindex $eco_cells $choice] \
@@ -245,7 +252,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     check_placement -verbose
 
+    # A detailed_route in a new session does not take the database's wires
+    # as its own: run 10's first try, with only the changed nets' wires
+    # removed, stood at 1.1 million violations at 30% of the first pass. The
+    # first round therefore removes every signal wire and routes the whole
+    # block again on the global routes; a later round in this session
+    # removes only the changed nets' wires, since the router keeps its own.
     set rerouted [changed_nets $block $before]
+    if {$round == 1} {
+        set rerouted {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                lappend rerouted $net
+            }
+        }
+    }
     foreach net $rerouted {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
