@@ -206,12 +206,13 @@ def parse_net(tokens, wires, vias, layers, line_number):
                         index += 1
                         if index < count and tokens[index] in ORIENTS:
                             index += 1
-                        # wiring after a via goes on in the via's other metal layer
-                        if index < count and tokens[index] == "(":
-                            others = [metal for metal in vias[token] if metal != layer]
-                            if len(others) != 1:
-                                fail(f"via {token} does not name the layer after it")
-                            layer = others[0]
+                        # wiring after a via goes on in the via's other metal
+                        # layer; stacked vias at one point follow each other
+                        # with no point between them (VIA12 VIA23)
+                        others = [metal for metal in vias[token] if metal != layer]
+                        if len(others) != 1:
+                            fail(f"via {token} does not name the layer after it")
+                        layer = others[0]
                     else:
                         fail(f"token {token} before the first point")
                 if last is None:
