@@ -475,6 +475,13 @@ proc scan_out_pin {chain} {
         if {[is_scan_flop $inst]} {
             return $pin
         }
+        # a net with loads besides the port's path also carries function:
+        # the path is cut at its pin there, and the buffers behind it stay.
+        # Run 10 walked on through such buffers and moved their inputs to
+        # the new last flop, which changed 18 registers' next states.
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+            return $pin
+        }
         if {![is_buffer $inst]} {
             error "tst_scan_out\[$chain\] is driven by [[$inst getMaster] getName]"
         }
