@@ -6,8 +6,8 @@ These notes give what the chip needs to place, clock, feed, constrain and test i
 The ports, packets and registers are specified in the Woad-TPR interface; the figures here come from the layout and its sign-off.
 
 The block is not signed off.
-Until the final run, the figures of the layout are those of run 7: the routed database before the hold ECO, judged by ``signoff run signoff/woad_tpr.toml -D layout=build/noeco``.
-Each such figure is marked "run 7" and is replaced from the final run.
+Until the final run, the figures of the layout are those of run 7 (the routed database before the hold ECO, judged by ``signoff run signoff/woad_tpr.toml -D layout=build/noeco``) or of run 10, each marked with its run.
+Run 10's final database failed sign-off's equivalence: its scan order stage had changed the function of 18 registers in bank 1. The flow is mended (scan order, commit a28f176) and the stages from the scan order on are being rebuilt; the clock and layout figures of run 10 are not expected to move with it, since the change touches a few scan-out nets.
 
 Views
 -----
@@ -97,8 +97,8 @@ Clock
 It enters on the west edge at mid-height, beside ``rst_n``.
 The read channel and the buffer manager are balanced to the block's insertion delay, so the top must know it at each corner.
 
-The table gives the insertion delay (the latest clock pin), the skew over every flop, clock-gate and macro clock pin, and the mean arrival at the flops, from ``scripts/clock_report`` on the extracted routed database.
-The figures are run 7's and are placeholders: the final run's ``scripts/clock_report`` replaces them.
+The table gives the insertion delay (the latest clock pin), the skew over every flop, clock-gate and macro clock pin, and the mean arrival at the flops, from ``scripts/clock_report`` on the extracted routed database (arrival midway between early and late).
+The figures are run 10's final database (``make signoff``, commit f82ef79); the rebuild after the scan order change replaces them.
 
 .. list-table::
    :header-rows: 1
@@ -109,22 +109,23 @@ The figures are run 7's and are placeholders: the final run's ``scripts/clock_re
      - Mean flop arrival (ps)
      - Source
    * - SS
-     - 437.6
-     - 182.4
-     - 386.9
-     - run 7
+     - 346.9
+     - 76.2
+     - 323.8
+     - run 10
    * - TT
-     - 344.4
-     - 149.9
-     - 297.7
-     - run 7
+     - 278.6
+     - 73.0
+     - 255.1
+     - run 10
    * - FF
-     - 291.2
-     - 131.1
-     - 247.4
-     - run 7
+     - 243.6
+     - 78.7
+     - 215.9
+     - run 10
 
-The bounds are 350 ps of insertion and 80 ps of skew at every corner; run 7 misses both, and the trunk tree of run 8 is the next step (see Open items).
+The bounds are 350 ps of insertion and 80 ps of skew at every corner; run 10 meets both (run 7 read 437.6 ps and 182.4 ps at SS).
+The clock-pin slew is at most 38.1 ps at TT with extracted parasitics (``route_clock_typical.rpt``, run 10).
 
 Port budgets
 ------------

@@ -98,5 +98,14 @@ Runs
      - 0
      - 0 router violations; sign-off not run
      - 9,771.8 placed
+   * - 10
+     - a57353d to f82ef79
+     - tree at 6.6 ohm/um, slew repair at global route, ECO as its own stage; routed, ECO, fill, GDS and the whole sign-off; SIGNOFF FAIL: the scan order stage had changed 18 registers' function (fixed in a28f176, not yet rebuilt); record ``r10_closure.rst``
+     - +6.4 slow (extracted)
+     - 0
+     - +22.4 slow, +4.6 fast (extracted, after the ECO)
+     - 0
+     - 0 router violations; sign-off results in the record
+     - 10,927.4 routed
 
 WNS and TNS are setup figures at the slow corner; runs 1 to 3 have an ideal clock.

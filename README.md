@@ -4,37 +4,49 @@ Woad-TPR is the track-level soft-parity recovery engine of a hard-disk drive SoC
 It takes the 4-bit LLRs of up to three failed 4-KiB sectors from the read channel and the two parity syndromes of the good sectors from the buffer manager, runs offset min-sum check updates over both parity sets, and returns extrinsic priors for the next detection pass.
 The block is `woad_tpr`, flat in ASAP7 at 943 ps, with 19 fakeram7_256x256 macros, memory BIST and 16 scan chains.
 
+![run 10's final layout](runs/r10_final.png)
+
+Run 10's final layout (445.824 x 278.640 um; macros in three banks and the syndrome unit, the west strip of port units at the left edge).
+
+## Status
+
+The block is not signed off, and release 1.0 has not been made.
+
+- Run 10 (flow of commits a57353d to f82ef79) routed, repaired and filled the block and ran the whole sign-off: `make signoff` from a clean clone at commit f82ef79.
+  Its verdict is SIGNOFF FAIL.
+- The failures of function (equiv, rtl, gatesim: 18 registers of bank 1) come from the scan order stage, which moved the input of scan-out buffers that also drove functional loads.
+  Commit a28f176 mends `flow/scan_order.tcl`; the rebuilt `6_2_order.odb` passes sign-off's equivalence check.
+  The stages from the scan order on were being rebuilt when these notes were written; no sign-off has run on the rebuilt database.
+- The other failures and the figures of the run are in the table below and in `runs/r10_closure.rst`.
+
 ## Targets and results
 
-Each figure names the commit and run that gave it; the run records are in `runs/`.
-The block is not signed off.
-Run 9 (flow of commit 10f1b90) rebuilt every stage and routed with 0 router violations, but its routing session stopped in the hold ECO (RSZ-0074), so run 9 has no ECO, fill, GDS or sign-off run; its figures come from the flow's own extraction and `scripts/clock_report`.
-The last whole sign-off is run 7's (`signoff run signoff/woad_tpr.toml -D layout=build/noeco --record`, configuration of commit 82e2af4, database before the hold ECO); `runs/signoff.csv` holds its figures.
+Figures of run 10, commit f82ef79, unless the source says otherwise; "sign-off" is `signoff run signoff/woad_tpr.toml` inside `make signoff`.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
-| prior latency, 1 iteration | at most 2,080 cycles | 2,066 cycles | bench, run 7 |
-| sector streaming | at most 2,048 cycles | 2,048 cycles | bench, run 7 |
-| iteration | 65,536 / LANES = 4,096 cycles | 4,096 cycles | bench, run 7 |
-| BIST of 19 macros | at most 12,000 cycles | 7,692 by pin, 7,691 by packet, on RTL and on run 7's final netlist; a planted cell fails only its macro, at its row | bench and gatesim, run 7; `scripts/bist_fault` |
-| standard cells | about 50,000 (ceiling 100,000) | 64,238 synthesised at LANES 16 | sign-off, run 7 |
-| utilisation | 53% | 52.26% placed (run 9); 52.96% routed (run 7) | `scripts/utilisation` |
-| outline | 1.6:1, die at most 124,300 um2 | die 445.824 x 278.640 um (124,224 um2) | runs 7 and 9 |
-| SLVT share | at most 32% | 15.55% placed | run 9 trial placement |
-| setup, extracted | 0 ps | +11.5 ps SS, +196.5 ps FF (flow extraction) | run 9 |
-| hold, extracted | 0 ps | -11.9 ps SS, -34.1 ps FF, 187 endpoints below 0 at FF, no ECO | run 9 |
-| insertion delay | at most 350 ps | 331.4 ps SS, 276.4 ps TT, 246.2 ps FF (`scripts/clock_report`, routed SPEF) | run 9 |
-| skew | at most 80 ps | 116.3 ps SS, 115.9 ps TT, 116.9 ps FF; 61.5 ps SS at the tree stage | run 9 |
-| clock-pin slew at TT | at most 60 ps | 37.6 ps at the tree stage; not judged routed | run 9 |
-| data slew | at most 320 ps | 379.8 ps, 56 pins over (flow extraction) | run 9 |
-| scan chains | 16, lengths within 5% | 951 to 952 flops, 0.105%, ordered by clock leaf | run 9 |
-| static IR drop, bist mode, 50 um bumps | at most 2% per rail | 1.28% VDD, 1.30% VSS with the new grid on run 7's routed database (sign-off `ir`) | run 9 grid trial |
-| router violations, overflow | 0 | 0 and 0 | run 9 |
-
-![clock tree of run 9 over the floorplan](runs/r09_tree.png)
-
-The clock tree of run 9 over the floorplan (trunk black, feeds red, delay cells orange, clusters blue, gates green, leaf buffers purple).
-The last routed layout picture is run 6's (`runs/r06_final.png`).
+| function of the final netlist | equal to RTL and synthesis | 18 registers of bank 1 differ (scan order fault, mended in a28f176, not yet rebuilt) | sign-off equiv, rtl, gatesim: FAIL |
+| prior latency, 1 iteration | at most 2,080 cycles | 2,066 cycles | bench (RTL unchanged since run 7); sign-off bench passes in run 10 |
+| sector streaming | at most 2,048 cycles | 2,048 cycles | as above |
+| iteration | 65,536 / LANES = 4,096 cycles | 4,096 cycles | as above |
+| BIST of 19 macros | at most 12,000 cycles | 7,692 by pin, 7,691 by packet on RTL; run 7's final netlist the same; a planted cell fails only its macro, at its row | bench; gatesim of run 7; `scripts/bist_fault` |
+| standard cells | about 50,000 (ceiling 100,000) | 64,238 synthesised at LANES 16; 72,951 in the final layout | sign-off size; `scripts/slvt_share` |
+| utilisation | 53% | 53.19% | `scripts/utilisation` |
+| outline | 1.6:1, die at most 124,300 um2 | 445.824 x 278.640 um (124,224 um2) | floorplan |
+| SLVT share | at most 32% | 13.94% | `scripts/slvt_share` |
+| setup, every mode | 0 ps | +6.4 ps SS, +143.4 ps TT, +192.5 ps FF (func and bist) | sign-off slack: PASS |
+| hold, every mode | 0 ps | +22.4 ps SS, +12.5 ps TT, +4.6 ps FF | sign-off slack: PASS |
+| data slew and capacitance | Liberty limits (320 ps) | 0 pins over, every mode and corner | sign-off electrical: PASS |
+| insertion delay | at most 350 ps | 346.9 ps SS, 278.6 ps TT, 243.6 ps FF | `scripts/clock_report` on the extracted final database |
+| skew | at most 80 ps | 76.2 ps SS, 73.0 ps TT, 78.7 ps FF | `scripts/clock_report` |
+| clock-pin slew at TT | at most 60 ps | 38.1 ps (flow extraction) | flow report `route_clock_typical.rpt`; sign-off clocks still running when this was written |
+| static IR drop, bist mode, 50 um bumps | at most 2% per rail | 1.28% VDD, 1.30% VSS with this grid on run 7's routed database; run 10 still running when this was written | sign-off ir (run 9 grid trial) |
+| scan chains | 16, lengths within 5% | 951 to 952 flops (0.105%); all 16 flushed on the final database | `scripts/scan_flush`, `scripts/check_floorplan` |
+| hold buffers | fewer than run 7's 7,268 | 4,639 after the tree, 156 in the ECO | `cts.rpt`, `eco.rpt` |
+| router violations, overflow | 0 | 0 and 0 | route and ECO stages |
+| DRC | clean | 5 judged rules fail on M2, M3 and V1 (V1.M2.EN.2: 36,164 markers in 252 of 1,260 windows) | sign-off drc: FAIL |
+| LVS | clean | 15 M2 shapes of the database missing from the GDS; shorts and opens pass | sign-off lvs: FAIL |
+| power, bist mode | none | sign-off power passes; figure in the run record | sign-off power |
 
 ## Build and test
 
@@ -43,8 +55,8 @@ The tools needed are OpenROAD, Yosys, Verilator, Icarus Verilog 13, KLayout, Ope
 | Command | What it does |
 |---|---|
 | `make ci` | the test: model tests, case check, four-state reset check, BIST planted-fault cases on RTL, congestion-map cases, `signoff --only lock,design,bench,coverage,mutants,faults`, the flow through placement with the floorplan checks, and `signoff --early` on the placed database |
-| `make` | every stage to the GDS and the hand-off views: synthesis, floorplan, grid, scan swap, placement with scan stitching, clock tree, routing with the hold ECO, fill, routed timing, GDS, congestion map, checks, views |
-| `make synth floorplan pdn scan_swap place tree scan_order cts route fill gds` | one stage at a time; each saves its database in `build/woad_tpr` and is redone only when its inputs' content changes |
+| `make` | every stage to the GDS and the hand-off views: synthesis, floorplan, grid, scan swap, placement with scan stitching, clock tree, scan order, repair, routing, the routed-database ECO, fill, routed timing, GDS, congestion map, checks, views |
+| `make synth floorplan pdn scan_swap place tree scan_order cts route eco fill gds` | one stage at a time; each saves its database in `build/woad_tpr` and is redone only when its inputs' content changes |
 | `make views` | GDS, LEF with open pins, netlist, SPEF, Liberty at SS, TT and FF, SDC per mode and corner, and their readback, in `build/woad_tpr/views`; `VIEWS_DB=FOLDER` for another database |
 | `scripts/bist_fault [-n NETLIST]` | BIST with a planted macro fault, on RTL or a netlist |
 | `scripts/pin_table DATABASE doc/interface.rst` | the pin tables of the interface document |
@@ -53,7 +65,8 @@ The tools needed are OpenROAD, Yosys, Verilator, Icarus Verilog 13, KLayout, Ope
 
 `.ci/run` installs what the test needs and calls `make ci`.
 `build/` holds every generated file and is not committed.
-The route stage peaks at 29 GB and must run alone on a 48 GB machine.
+The route and ECO stages peak at 16 to 29 GB and must run alone on a 48 GB machine.
+The stages' stamps hold absolute paths: a clean clone reuses a build folder only at the same path.
 
 ## Documents
 
@@ -63,23 +76,25 @@ The specification is in `doc/`: `specification.rst` (function, units, memories),
 
 The RTL is frozen at commit 6b33819, the last commit that changed `rtl/`.
 The whole sign-off of run 7 found no fault of function: bench, gatesim on the synthesised and final netlists, equivalence, RTL match, structure and crossings pass.
+Run 10's final netlist failed equivalence, RTL match and gatesim through a fault of the scan order stage, not of the RTL (see below).
 From now on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 ## What is closed and what is open
 
-Closed:
+Closed on run 10 (commit f82ef79), by sign-off unless named:
 
-- function and logic: every check passed in run 7's whole sign-off (design, bench, gatesim, coverage, mutants, faults, size, equivalence, RTL match, structure, crossings); the RTL is unchanged since.
-- layout of run 7: placement, macros, grid, routing, antenna, power, DRC (sampled windows), LVS; timing corners, parasitics, setup, sdc, constrained, exceptions (run 7).
-- static IR drop: 1.28% and 1.30% with the new grid, by sign-off's `ir` check on run 7's routed database with its supply wires replaced (run 9 grid trial).
-- BIST: all 19 macros good within 12,000 cycles on RTL and on run 7's final netlist; a planted fault shows only its macro, at its row.
-- the west strip holds ingress, egress, configuration and the reset register in a fence; the floorplan check holds them (run 9 placement).
-- scan chains ordered by clock leaf: 1,381 leaf-to-leaf steps against 7,253; scan flush passed on the reordered trial database.
+- timing: setup and hold in func, bist, shift and capture at SS, TT and FF (slack), corners, parasitics, data slew and capacitance (electrical); the flow's own extraction agrees to 0.1 ps.
+- clock tree: insertion and skew within 350 ps and 80 ps at every corner (`scripts/clock_report`); clock-pin slew 38.1 ps at TT by the flow's report.
+- placement, macros, grid, power; crossings, structure, design, bench, coverage, mutants, size.
+- the project's scripts on the final database: utilisation 53.19%, SLVT 13.94%, floorplan check with the west-strip fence, scan flush of all 16 chains, four-state reset check.
+- hold buffers: 4,639 after the tree and 156 in the ECO, against run 7's 7,268 and 3,495 of them on scan inputs alone.
 
-Open, each with its row in `signoff/pending`:
+Open:
 
-- hold: -11.9 ps SS and -34.1 ps FF on run 9's extracted database, with no ECO; the ECO stopped with RSZ-0074 in `repair_design` on the routed database, and now places hold buffers only.
-- skew: 116 ps at every corner on run 9's routed SPEF; the extraction gives the 0.160 um trunk its minimum-width resistance, so the tree balanced at 2.51 ohm/um is late at bank 2. A tree balanced at 6.6 ohm/um gives 61.3 ps at the tree stage (run 9 record); not routed.
-- data slew: 56 pins above 320 ps on run 9's extraction.
-- clock-pin slew at TT: met at the tree stage; not judged on a routed database.
-- no sign-off run, fill, GDS or views on run 9; the release run has not been made.
+- function of the final netlist (equiv, rtl, gatesim): the scan order stage changed 18 registers of bank 1; `flow/scan_order.tcl` is mended (commit a28f176) and its database passes equiv, but the stages after it have not been signed off again.
+- DRC and LVS (gds/wires): the ECO's second routing of the whole block in a new session writes 23,938 stacked `VIA12 VIA23` pairs that the routing stage's own detailed route does not; sign-off finds 15 M2 shapes missing from the GDS and fails five M2, M3 and V1 rules. The next step is to route the ECO's changes in the routing session, as run 7 did.
+- the checks of run 10's sign-off that had not ended when this was written: routing, ir, clocks, sdc, constrained, exceptions, goals, faults, record.
+- the hand-off views of run 10 were not built: `make views` was stopped once the netlist was found faulty. The views of run 7 are the last built (`doc/integration.rst`).
+- release 1.0 and its release run.
+
+`signoff/pending` is empty: no miss has been through three attempts, so none is listed, and the verdict of a sign-off run on the present flow is FAIL until the items above close.
