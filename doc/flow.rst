@@ -242,7 +242,7 @@ Run 10 read setup -22.1 ps at SS after routing (global route: -8.6 ps), hold -7.
    The smallest buffer that covers the miss at the fast corner is taken, as long as the endpoint keeps 10 ps of setup slack at the slow corner; an endpoint without that room, or a port, is listed and left alone.
 #. Every cell placed before the round is locked, so detailed placement moves only new and resized cells; if one finds no site within reach, the legalisation runs again with every cell free.
 #. New cells of the west strip's units join its fence before the detailed placement.
-#. A ``detailed_route`` in a new session does not take the database's wires as its own: with only the changed nets' wires removed, run 10's first try stood at 1.1 million violations at 30% of the first pass (two earlier sessions passed 700,000). The first round therefore removes every signal wire and routes the block again on the incremental global routes.
+#. A ``detailed_route`` in a new session does not take the database's wires as its own: with only the changed nets' wires removed, run 10's first try stood at 1.1 million violations at 30% of the first pass (two earlier sessions passed 700,000). The first round therefore removes every signal wire and routes the block again. Run 10's first round routed on the guides of an incremental global route and wrote 23,938 stacked ``VIA12 VIA23`` pairs, which the routing stage's own route does not, and sign-off's DRC failed on M2, M3 and V1 rules; the first round now takes a whole global route, as the routing stage does.
 #. The database is extracted again. A second round runs in the same session only for a real miss (hold or setup below 0 ps, or a slew pin); there the router keeps its routes, and only the changed nets' wires are removed.
 
 ``eco.rpt`` lists the rounds, the cells and buffers of each, the endpoints left alone, the slack after each round, the endpoints still failing and the router's violations; violations left by the last round fail the stage.

@@ -120,9 +120,6 @@ set skipped {}
 set slew_errors {}
 set setup_errors {}
 set placement_retries {}
-# the incremental router of this session: its first call routes every net
-# globally, so that the rounds' changes can be routed against the rest
-global_route -start_incremental
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set slew_pins [llength [slew_violating_pins]]
     set failing [hold_endpoints $eco_hold_margin]
@@ -273,7 +270,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             odb::dbWire_destroy $wire
         }
     }
-    global_route -end_incremental
+    # Round 1 takes a whole global route, as the routing stage does. Run
+    # 10's round 1 routed on the guides of an incremental global route
+    # begun in this session, and its detailed route wrote 23,938 stacked
+    # VIA12 VIA23 pairs that the routing stage's own route does not;
+    # sign-off's DRC then failed on M2, M3 and V1 rules.
+    if {$round == 1} {
+        global_route -congestion_iterations 50
+    } else {
+        global_route -end_incremental
+    }
     detailed_route -output_drc $build_dir/eco_drc_$round.rpt -verbose 1
 
     set spef $build_dir/7_eco.spef
