@@ -57,7 +57,7 @@ The state column says what that test or run has shown so far; the README gives t
      - high
      - M7 straps join M6 to M8; 2 mW is added to each macro for 5 mW in all; feed points at a 50 um bump pitch on M9.
      - sign-off checks grid and ir in bist mode, power report's macro total
-     - grid passes sign-off; IR in bist mode with the 50 um bump feed fails: 3.48% on VDD against 2% (run 7)
+     - grid and ir pass sign-off on run 10: 0.891% on VDD and 0.917% on VSS in bist mode with the 50 um bump feed (run 7: 3.48% and 3.71%)
    * - DR-8
      - Clock gates above buffer trees lead their flops by 120 to 150 ps and push the far bank past 350 ps of insertion.
      - high
@@ -87,7 +87,7 @@ The state column says what that test or run has shown so far; the README gives t
      - high
      - Gates cloned by location to at most 16 flops within 20 um and sized to their own delay; a sizing step that takes a clock pin over 80 ps at SS is undone.
      - the clock report's gate-to-flop figures at every corner; sign-off's clock-pin slew at TT
-     - clock-pin slew at most 38.1 ps at TT on run 10's extracted final database (flow report); gates -34.4 ps from the flop mean at SS; sign-off's ``clocks`` check on run 10 had not ended when this was written
+     - clock-pin slew at most 38.1 ps at TT on run 10's extracted final database (flow report); gates -34.4 ps from the flop mean at SS; sign-off's ``clocks`` check on run 10 passes: 37.8 ps at TT, 0 of 15,231 pins over 60 ps
    * - DR-13
      - At LANES 16 set 0 alone is 2,048 cycles, so the plan's items give 2,074 to 2,076 cycles against 2,080.
      - high as raised

@@ -88,7 +88,7 @@ Signals use M1 to M7; M8 and M9 carry power only.
      -
 
 The order of the pins along each edge, and each pin's position, are given in the Woad-TPR interface, sections Test pins and pin order and Pin positions.
-The supply pins are the 41 VDD and 41 VSS straps on M9 (run 7).
+The supply pins are the 81 VDD and 82 VSS straps on M9 (run 10, grid B: M8 and M9 every 5.4 um).
 
 Clock
 -----
@@ -280,7 +280,7 @@ The chains are stitched by location after placement; the chain report ``scan_cha
      - run 7
 
 The 15,231 scan flops spread over the chains within 0.11%.
-``scripts/scan_flush`` shifted a pattern through all 16 chains of run 7's final database in shift mode at 10 ns and passed.
+``scripts/scan_flush`` shifted a pattern through all 16 chains of run 10's final database in shift mode at 10 ns and passed (run 7's too).
 
 Memory BIST
 -----------
@@ -353,12 +353,11 @@ These figures rest on it and are estimates:
 Open items
 ----------
 
-The block is not signed off; ``signoff/pending`` lists each open item with its figure:
+The block is not signed off; ``signoff/pending`` is empty, since no miss has been through three attempts.
 
-* hold: 24 endpoints at SS, 14 at TT and 56 at FF miss by up to 18.0 ps in every mode (run 7, before the hold ECO);
-* clock-pin slew at TT: 202.5 ps against 60 ps at 2,876 of 15,231 flop clock pins (run 7);
-* data slew: 57 pins above 320 ps at SS, the worst 458.2 ps (run 7);
-* static IR drop in bist mode: 3.48% on VDD and 3.71% on VSS against 2% (run 7);
-* clock tree: insertion 437.6 ps at SS against 350 ps, and skew 182.4, 149.9 and 131.1 ps at SS, TT and FF against 80 ps (run 7).
+Run 10's sign-off (``make signoff``, commit f82ef79) passes timing in every mode and corner (setup +6.4 ps, hold +4.6 ps), clocks (37.8 ps of clock-pin slew at TT), electrical, ir (0.891% on VDD, 0.917% on VSS) and power (137.1 mW), and fails:
 
-The views and every figure of run 7 above are to be written again from the final database.
+* equiv, rtl and gatesim: the scan order stage changed 18 registers of bank 1 (mended in commit a28f176; not yet signed off);
+* routing, drc and lvs: the ECO's second routing of the block wrote stacked ``VIA12 VIA23`` pairs; sign-off finds min-area and corner-spacing items, five DRC rules on M2, M3 and V1, and 15 M2 shapes missing from the GDS.
+
+The views and every figure marked run 7 above are to be written again from the final database.

@@ -221,8 +221,19 @@ Results in the order they ended (the tool's own lines):
     PASS  constrained  33 of 33 items passed, 4381 s
     PASS  clocks       20 of 20 items passed, 4382 s
     PASS  sdc          38 of 38 items passed, 4382 s
+    PASS  ir           2 of 2 items passed, 4960 s
+    FAIL  routing      5 of 19 items passed, 5698 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 150 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_prior_latency_cycles=2066 bench_sector_cycles=2048 bench_iteration_cycles=4096 bench_bist_cycles=7692 synth_cells=64238 die_area_um2=1.2422e+05 core_area_um2=1.2111e+05 cell_area_um2=10927 wire_length_um=8.0525e+05 power_mw=137.1 period_ns=0.943 setup_slack_ns=0.006445 hold_slack_ns=0.004631 timed_endpoints=1.4689e+05 exceptions=8 excepted_endpoints=0
+    SIGNOFF FAIL woad_tpr (not signed off): 23 passed; failed: gatesim, equiv, rtl, routing, drc, lvs; not applicable: frozen, antenna, rebuilt, levels, record
 
-Still running when this was written: routing, ir, clocks, sdc, constrained, exceptions, goals, faults, record.
+Figures of the passing checks: setup +6.4 ps (func and bist at SS), hold +4.6 ps (FF), +12.5 ps (TT), +22.4 ps (SS) in every mode; clock-pin slew at most 37.8 ps at TT, 0 of 15,231 pins over 60 ps; static IR drop 0.891% on VDD and 0.917% on VSS in bist mode (worst at ``clkfeed_1_0_south_1``); power 137.1 mW in bist mode at TT.
+``runs/signoff.csv`` holds the figures that ``--record`` wrote.
+
+routing (sign-off's own check of the routed database), judged items failed: Corner_Spacing on M2 to M7 (740, 4,957, 1,333, 28, 2 and 4), Min_Area on M2 (33,137), M3 (3,159) and M4 (3,670), end-of-line keep-out (9), end-of-line spacing (3) and metal spacing (3) on M3, and two more items in ``report.json``; the first Min_Area marker is at ``bist_done`` (25.353, 183.015), one of the stacked ``VIA12 VIA23`` pairs below. The ECO's detailed route had reported 0 violations.
 
 Function: equiv, rtl and gatesim
 --------------------------------
@@ -244,11 +255,12 @@ Layout: drc and lvs
 * Run 10's final DEF holds 23,938 stacked ``VIA12 VIA23`` pairs (a via with no point after it); a DEF written from run 10's ``7_route.odb`` (the routing stage's own detailed route) holds none, and neither does run 7's final DEF, whose DRC passed.
   The stacks therefore come from the ECO's first round, which removes every signal wire and routes the block again in a new session.
   Whether the markers sit at the stacks was not checked, and whether the stacks break the rules as drawn or the GDS stream reads them wrongly is not settled.
-* Next step: route the ECO's changes in the routing session itself, as run 7 did, where the router keeps its routes, and judge the GDS of a routed database before fill.
+* Change (commit 92b7937, not yet run): the ECO's first round takes a whole global route before its detailed route, as the routing stage does, in place of the incremental global route begun in its session.
+* If stacks remain: route the ECO's changes in the routing session itself, as run 7 did, where the router keeps its routes; judge the routed database with ``signoff run --only routing`` before fill.
 
 Rebuild
 -------
 
 Commit a28f176 started ``make final`` from the scan order stage on (``cts``, ``route``, ``eco``, fill); the tree stage's database is unchanged.
 The repair after the tree gave the same figures as before (setup +17.8 ps SS, hold +8.0 ps FF, 4,639 hold buffers); ``scripts/scan_flush`` passed on the new ``6_2_order.odb``.
-No sign-off has run on the rebuilt stages; since the ECO stage is unchanged, its first round will write the same kind of stacked vias.
+No sign-off has run on the rebuilt stages. The routing stage's detailed route of the rebuild was in its third pass when this record was written; the ECO stage that follows runs with commit 92b7937.

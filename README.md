@@ -13,11 +13,12 @@ Run 10's final layout (445.824 x 278.640 um; macros in three banks and the syndr
 The block is not signed off, and release 1.0 has not been made.
 
 - Run 10 (flow of commits a57353d to f82ef79) routed, repaired and filled the block and ran the whole sign-off: `make signoff` from a clean clone at commit f82ef79.
-  Its verdict is SIGNOFF FAIL.
+  Its verdict is SIGNOFF FAIL: 23 checks pass; gatesim, equiv, rtl, routing, drc and lvs fail.
 - The failures of function (equiv, rtl, gatesim: 18 registers of bank 1) come from the scan order stage, which moved the input of scan-out buffers that also drove functional loads.
   Commit a28f176 mends `flow/scan_order.tcl`; the rebuilt `6_2_order.odb` passes sign-off's equivalence check.
   The stages from the scan order on were being rebuilt when these notes were written; no sign-off has run on the rebuilt database.
-- The other failures and the figures of the run are in the table below and in `runs/r10_closure.rst`.
+- routing, drc and lvs fail at the stacked vias that the ECO's second routing of the block wrote (see below).
+- The figures of the run are in the table below and in `runs/r10_closure.rst`.
 
 ## Targets and results
 
@@ -39,14 +40,15 @@ Figures of run 10, commit f82ef79, unless the source says otherwise; "sign-off" 
 | data slew and capacitance | Liberty limits (320 ps) | 0 pins over, every mode and corner | sign-off electrical: PASS |
 | insertion delay | at most 350 ps | 346.9 ps SS, 278.6 ps TT, 243.6 ps FF | `scripts/clock_report` on the extracted final database |
 | skew | at most 80 ps | 76.2 ps SS, 73.0 ps TT, 78.7 ps FF | `scripts/clock_report` |
-| clock-pin slew at TT | at most 60 ps | 38.1 ps (flow extraction) | flow report `route_clock_typical.rpt`; sign-off clocks still running when this was written |
-| static IR drop, bist mode, 50 um bumps | at most 2% per rail | 1.28% VDD, 1.30% VSS with this grid on run 7's routed database; run 10 still running when this was written | sign-off ir (run 9 grid trial) |
+| clock-pin slew at TT | at most 60 ps | 37.8 ps, 0 of 15,231 pins over; port skew within bounds | sign-off clocks: PASS |
+| static IR drop, bist mode, 50 um bumps | at most 2% per rail | 0.891% VDD, 0.917% VSS | sign-off ir: PASS |
 | scan chains | 16, lengths within 5% | 951 to 952 flops (0.105%); all 16 flushed on the final database | `scripts/scan_flush`, `scripts/check_floorplan` |
 | hold buffers | fewer than run 7's 7,268 | 4,639 after the tree, 156 in the ECO | `cts.rpt`, `eco.rpt` |
 | router violations, overflow | 0 | 0 and 0 | route and ECO stages |
+| routing rules | clean | min-area and corner-spacing items on M2 to M7 (Min_Area M2: 33,137), at the ECO's stacked vias | sign-off routing: FAIL |
 | DRC | clean | 5 judged rules fail on M2, M3 and V1 (V1.M2.EN.2: 36,164 markers in 252 of 1,260 windows) | sign-off drc: FAIL |
 | LVS | clean | 15 M2 shapes of the database missing from the GDS; shorts and opens pass | sign-off lvs: FAIL |
-| power, bist mode | none | sign-off power passes; figure in the run record | sign-off power |
+| power, bist mode | none | 137.1 mW at TT, `test=bist` activity | sign-off power: PASS | sign-off power |
 
 ## Build and test
 
@@ -83,17 +85,17 @@ From now on an RTL change needs a reason from a report, a review or a failing te
 
 Closed on run 10 (commit f82ef79), by sign-off unless named:
 
-- timing: setup and hold in func, bist, shift and capture at SS, TT and FF (slack), corners, parasitics, data slew and capacitance (electrical); the flow's own extraction agrees to 0.1 ps.
-- clock tree: insertion and skew within 350 ps and 80 ps at every corner (`scripts/clock_report`); clock-pin slew 38.1 ps at TT by the flow's report.
-- placement, macros, grid, power; crossings, structure, design, bench, coverage, mutants, size.
+- timing: setup and hold in func, bist, shift and capture at SS, TT and FF (slack), corners, parasitics, data slew and capacitance (electrical), sdc, constrained, exceptions; the flow's own extraction agrees to 0.1 ps.
+- clock tree: insertion and skew within 350 ps and 80 ps at every corner (`scripts/clock_report`); clock-pin slew 37.8 ps at TT and port skew (sign-off clocks).
+- static IR drop in bist mode: 0.891% on VDD, 0.917% on VSS (ir); power 137.1 mW.
+- placement, macros, grid, power; crossings, structure, design, bench, coverage, mutants, faults, size, goals.
 - the project's scripts on the final database: utilisation 53.19%, SLVT 13.94%, floorplan check with the west-strip fence, scan flush of all 16 chains, four-state reset check.
 - hold buffers: 4,639 after the tree and 156 in the ECO, against run 7's 7,268 and 3,495 of them on scan inputs alone.
 
 Open:
 
 - function of the final netlist (equiv, rtl, gatesim): the scan order stage changed 18 registers of bank 1; `flow/scan_order.tcl` is mended (commit a28f176) and its database passes equiv, but the stages after it have not been signed off again.
-- DRC and LVS (gds/wires): the ECO's second routing of the whole block in a new session writes 23,938 stacked `VIA12 VIA23` pairs that the routing stage's own detailed route does not; sign-off finds 15 M2 shapes missing from the GDS and fails five M2, M3 and V1 rules. The next step is to route the ECO's changes in the routing session, as run 7 did.
-- the checks of run 10's sign-off that had not ended when this was written: routing, ir, clocks, sdc, constrained, exceptions, goals, faults, record.
+- routing, DRC and LVS (gds/wires): the ECO's second routing of the whole block in a new session writes 23,938 stacked `VIA12 VIA23` pairs that the routing stage's own detailed route does not; sign-off's routing check finds min-area and corner-spacing items (33,137 on M2), its DRC fails five M2, M3 and V1 rules, and 15 M2 shapes of the database are missing from the GDS. Commit 92b7937 gives the ECO's first round a whole global route, as the routing stage has; it has not been judged. The fallback is to route the ECO's changes in the routing session, as run 7 did.
 - the hand-off views of run 10 were not built: `make views` was stopped once the netlist was found faulty. The views of run 7 are the last built (`doc/integration.rst`).
 - release 1.0 and its release run.
 
