@@ -17,7 +17,7 @@ The block is not signed off, and release 1.0 has not been made.
 - The failures of function (equiv, rtl, gatesim: 18 registers of bank 1) come from the scan order stage, which moved the input of scan-out buffers that also drove functional loads.
   Commit a28f176 mends `flow/scan_order.tcl`; the rebuilt `6_2_order.odb` passes sign-off's equivalence check.
   The stages from the scan order on were being rebuilt when these notes were written; no sign-off has run on the rebuilt database.
-- routing, drc and lvs fail at the stacked vias that the ECO's second routing of the block wrote (see below).
+- routing, drc and lvs fail after the ECO's second routing of the block, which wrote stacked vias that the routing stage's own route does not (see below).
 - The figures of the run are in the table below and in `runs/r10_closure.rst`.
 
 ## Targets and results
@@ -45,10 +45,10 @@ Figures of run 10, commit f82ef79, unless the source says otherwise; "sign-off" 
 | scan chains | 16, lengths within 5% | 951 to 952 flops (0.105%); all 16 flushed on the final database | `scripts/scan_flush`, `scripts/check_floorplan` |
 | hold buffers | fewer than run 7's 7,268 | 4,639 after the tree, 156 in the ECO | `cts.rpt`, `eco.rpt` |
 | router violations, overflow | 0 | 0 and 0 | route and ECO stages |
-| routing rules | clean | min-area and corner-spacing items on M2 to M7 (Min_Area M2: 33,137), at the ECO's stacked vias | sign-off routing: FAIL |
+| routing rules | clean | min-area and corner-spacing items on M2 to M7 (Min_Area M2: 33,137), the first at one of the ECO's stacked vias | sign-off routing: FAIL |
 | DRC | clean | 5 judged rules fail on M2, M3 and V1 (V1.M2.EN.2: 36,164 markers in 252 of 1,260 windows) | sign-off drc: FAIL |
 | LVS | clean | 15 M2 shapes of the database missing from the GDS; shorts and opens pass | sign-off lvs: FAIL |
-| power, bist mode | none | 137.1 mW at TT, `test=bist` activity | sign-off power: PASS | sign-off power |
+| power, bist mode | none | 137.1 mW at TT, `test=bist` activity | sign-off power: PASS |
 
 ## Build and test
 
