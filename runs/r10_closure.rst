@@ -141,7 +141,7 @@ ECO
 ---
 
 * First session: the routing session's own ECO stopped in detailed placement (DPL-0036): eight hold buffers for ``u_bank0/u_llr0/u_sram`` address pins stood at the macro's origin, inside it, and no site was free within reach among the locked cells.
-  ``7_route.odb`` was kept. The ECO became a stage of its own (``flow/eco.tcl``, commit 54944e0) that places a macro pin's buffer west of the macro's edge.
+  ``7_route.odb`` was kept. The ECO became a stage of its own (``flow/eco.tcl``, commit 00871c1) that places a macro pin's buffer west of the macro's edge.
   The routing stage's last line, which sourced the ECO after ``write_db``, was removed; its stamp was written again by hand, since the database it wrote is the one the shortened script writes.
 * Second session (``make eco``), first try: setup repair took -22.1 ps to +6.6 ps (estimate) with 18 cells resized (17 threshold swaps); 126 hold buffers. With only the changed nets' wires removed, the detailed route stood at 1,126,115 violations at 30% of its first pass and was stopped.
 * Third session: the same round with every signal wire removed, and the hold buffers of mirrored macros (MY, pins on the east edge) west of the macro, 69 um from their pins: round 2 left 70 pins up to 564.3 ps over the slew limit (``u_bank1/u_m0_0`` address pins behind ``HB1xp67``).
