@@ -120,6 +120,12 @@ set skipped {}
 set slew_errors {}
 set setup_errors {}
 set placement_retries {}
+# the incremental router of this session: its first call routes every net
+# globally. It must exist before any edit, since the global router's
+# database callbacks follow every resized cell: without it, run 10's fifth
+# session crashed in repair_timing (signal 11 in GlobalRouter::addDirtyNet
+# under swapMaster).
+global_route -start_incremental
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set slew_pins [llength [slew_violating_pins]]
     set failing [hold_endpoints $eco_hold_margin]
@@ -275,10 +281,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # begun in this session, and its detailed route wrote 23,938 stacked
     # VIA12 VIA23 pairs that the routing stage's own route does not;
     # sign-off's DRC then failed on M2, M3 and V1 rules.
+    global_route -end_incremental
     if {$round == 1} {
         global_route -congestion_iterations 50
-    } else {
-        global_route -end_incremental
     }
     detailed_route -output_drc $build_dir/eco_drc_$round.rpt -verbose 1
 

@@ -263,4 +263,9 @@ Rebuild
 
 Commit a28f176 started ``make final`` from the scan order stage on (``cts``, ``route``, ``eco``, fill); the tree stage's database is unchanged.
 The repair after the tree gave the same figures as before (setup +17.8 ps SS, hold +8.0 ps FF, 4,639 hold buffers); ``scripts/scan_flush`` passed on the new ``6_2_order.odb``.
-No sign-off has run on the rebuilt stages. The routing stage's detailed route of the rebuild was in its third pass when this record was written; the ECO stage that follows runs with commit 92b7937.
+* Routing stage, rebuilt: 0 overflow, 0 detailed-route violations; a DEF written from its ``7_route.odb`` holds no stacked ``VIA12 VIA23`` pair. Extracted: setup -13.2 ps SS, hold -2.2 ps SS and -6.3 ps FF.
+* ECO stage with commit 92b7937 (fifth ECO session): ``repair_timing`` stopped with signal 11 in ``grt::GlobalRouter::addDirtyNet`` under ``odb::dbInst::swapMaster``, on its first threshold swap: the global router's database callbacks follow every resized cell, and that commit had moved the session's incremental global route after the edits.
+* Change: the incremental global route begins before any edit again; round 1 ends it and then takes a whole global route before its detailed route.
+  A session of this ECO on the rebuilt ``7_route.odb``, stopped just before its detailed route, ran to that point: setup repair of 12 endpoints with 5 threshold swaps (+6.1 ps, estimate), hold buffers, legalisation with 0 failures, the incremental global route ended and a whole global route taken (0 extra iterations). Its detailed route, extraction and sign-off have not run.
+
+No sign-off has run on the rebuilt stages.

@@ -16,7 +16,7 @@ The block is not signed off, and release 1.0 has not been made.
   Its verdict is SIGNOFF FAIL: 23 checks pass; gatesim, equiv, rtl, routing, drc and lvs fail.
 - The failures of function (equiv, rtl, gatesim: 18 registers of bank 1) come from the scan order stage, which moved the input of scan-out buffers that also drove functional loads.
   Commit a28f176 mends `flow/scan_order.tcl`; the rebuilt `6_2_order.odb` passes sign-off's equivalence check.
-  The stages from the scan order on were being rebuilt when these notes were written; no sign-off has run on the rebuilt database.
+  The stages from the scan order on were rebuilt up to the routed database (0 violations, no stacked vias); the ECO stage stopped on a crash of the resizer (signal 11), which the present `flow/eco.tcl` avoids. No ECO, fill or sign-off has run on the rebuilt database.
 - routing, drc and lvs fail after the ECO's second routing of the block, which wrote stacked vias that the routing stage's own route does not (see below).
 - The figures of the run are in the table below and in `runs/r10_closure.rst`.
 
@@ -95,7 +95,7 @@ Closed on run 10 (commit f82ef79), by sign-off unless named:
 Open:
 
 - function of the final netlist (equiv, rtl, gatesim): the scan order stage changed 18 registers of bank 1; `flow/scan_order.tcl` is mended (commit a28f176) and its database passes equiv, but the stages after it have not been signed off again.
-- routing, DRC and LVS (gds/wires): the ECO's second routing of the whole block in a new session writes 23,938 stacked `VIA12 VIA23` pairs that the routing stage's own detailed route does not; sign-off's routing check finds min-area and corner-spacing items (33,137 on M2), its DRC fails five M2, M3 and V1 rules, and 15 M2 shapes of the database are missing from the GDS. Commit 92b7937 gives the ECO's first round a whole global route, as the routing stage has; it has not been judged. The fallback is to route the ECO's changes in the routing session, as run 7 did.
+- routing, DRC and LVS (gds/wires): the ECO's second routing of the whole block in a new session writes 23,938 stacked `VIA12 VIA23` pairs that the routing stage's own detailed route does not; sign-off's routing check finds min-area and corner-spacing items (33,137 on M2), its DRC fails five M2, M3 and V1 rules, and 15 M2 shapes of the database are missing from the GDS. The present `flow/eco.tcl` gives the ECO's first round a whole global route, as the routing stage has; a session of it ran up to its detailed route, and its routing has not been judged. The fallback is to route the ECO's changes in the routing session, as run 7 did.
 - the hand-off views of run 10 were not built: `make views` was stopped once the netlist was found faulty. The views of run 7 are the last built (`doc/integration.rst`).
 - release 1.0 and its release run.
 
