@@ -150,7 +150,7 @@ ECO
 
   * round 1: setup repair -22.1 ps to +6.4 ps (18 cells resized: 17 threshold swaps, 1 up), 127 hold buffers (largest displacement 2.2 um), every signal wire removed and the block routed again: 0 violations; setup +6.4 ps SS, hold -4.7 ps SS and -5.3 ps FF;
   * round 2, same session: 29 hold buffers, 58 nets routed again, 0 violations;
-  * after round 2: setup +6.4 ps SS, +192.7 ps FF; hold +22.4 ps SS, +4.6 ps FF; 0 endpoints below 0; 0 pins over 320 ps; 156 hold buffers in all (run 7: 7,268 after its tree stage and ECO, of which 3,495 on scan inputs only).
+  * after round 2: setup +6.4 ps SS, +192.7 ps FF; hold +22.4 ps SS, +4.6 ps FF; 0 endpoints below 0; 0 pins over 320 ps; 156 hold buffers in the ECO, 4,795 with the 4,639 of the repair after the tree (run 7: 7,268 in all, 3,495 of them on scan inputs only).
 
 Final database
 --------------
