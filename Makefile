@@ -177,7 +177,8 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/stamp/route
 # setup, slew and hold repair on the extracted routed database, and the
 # changed nets routed again, in a session of its own
 $(BUILD_DIR)/stamp/eco: $(BUILD_DIR)/7_route.odb $(SDC_DEPS) flow/settings.tcl flow/eco.tcl \
-		flow/slew_repair.tcl flow/region_join.tcl flow/clock_settings_trunk.tcl flow/clock_route_rules.tcl FORCE
+		flow/slew_repair.tcl flow/region_join.tcl flow/clock_settings_trunk.tcl flow/clock_route_rules.tcl \
+		flow/eco_extract.tcl FORCE
 	$(call stamp)
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/stamp/eco

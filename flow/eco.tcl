@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock_settings_trunk.tcl]
 
 set stage_start [clock seconds]
+set flow_dir [file dirname [file normalize [info script]]]
 read_corner_views
 read_db $build_dir/7_route.odb
 set block [ord::get_db_block]
@@ -28,10 +29,20 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 source [file join [file dirname [info script]] slew_repair.tcl]
 
-# the kit has one set of extraction rules, so both corners read one SPEF
-proc extract_and_read {spef} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $spef
+# The database is extracted in a session of its own (flow/eco_extract.tcl):
+# extract_parasitics re-encodes the wires in memory, drops the router's M2
+# min-area patches and leaves stacked VIA12 VIA23 pairs, which run 10's
+# final database carried into sign-off. The kit has one set of extraction
+# rules, so both corners read one SPEF.
+proc extract_and_read {odb spef} {
+    set log $::build_dir/eco_extract.log
+    if {[catch {exec env EXTRACT_DB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit \
+            -threads [ord::thread_count] [file join $::flow_dir eco_extract.tcl] >& $log} message]} {
+        error "extraction of $odb failed, see $log: $message"
+    }
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $odb]} {
+        error "extraction of $odb wrote no new $spef, see $log"
+    }
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
@@ -96,7 +107,7 @@ proc changed_nets {block states} {
 }
 
 set spef $build_dir/7_route.spef
-extract_and_read $spef
+extract_and_read $build_dir/7_route.odb $spef
 set summary [timing_summary "routed, extracted"]
 puts [join $summary \n]
 report_slew_nets $build_dir/slew_routed.rpt
@@ -255,12 +266,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     check_placement -verbose
 
-    # A detailed_route in a new session does not take the database's wires
-    # as its own: run 10's first try, with only the changed nets' wires
-    # removed, stood at 1.1 million violations at 30% of the first pass. The
-    # first round therefore removes every signal wire and routes the whole
-    # block again on the global routes; a later round in this session
-    # removes only the changed nets' wires, since the router keeps its own.
+    # Run 10's first try removed only the changed nets' wires, and its
+    # detailed route stood at 1.1 million violations at 30% of the first
+    # pass. That session had extracted its database in memory first, which
+    # re-encodes every wire (see extract_and_read); a route on wires that
+    # were not extracted in the session has not been tried. The first round
+    # therefore removes every signal wire and routes the whole block again;
+    # a later round in this session removes only the changed nets' wires,
+    # since the router keeps its own.
     set rerouted [changed_nets $block $before]
     if {$round == 1} {
         set rerouted {}
@@ -276,19 +289,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             odb::dbWire_destroy $wire
         }
     }
-    # Round 1 takes a whole global route, as the routing stage does. Run
-    # 10's round 1 routed on the guides of an incremental global route
-    # begun in this session, and its detailed route wrote 23,938 stacked
-    # VIA12 VIA23 pairs that the routing stage's own route does not;
-    # sign-off's DRC then failed on M2, M3 and V1 rules.
+    # Round 1 takes a whole global route, as the routing stage does; with
+    # it, run 11's first session routed to 0 violations in eight passes.
     global_route -end_incremental
     if {$round == 1} {
         global_route -congestion_iterations 50
     }
     detailed_route -output_drc $build_dir/eco_drc_$round.rpt -verbose 1
+    # a round takes a detailed route, so each is kept; the extraction reads
+    # this file
+    write_db $build_dir/7_eco.odb
 
     set spef $build_dir/7_eco.spef
-    extract_and_read $spef
+    extract_and_read $build_dir/7_eco.odb $spef
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
     lappend round_lines "round $round: setup WNS $setup_wns ps, $setup_cells cells added or resized;\
@@ -296,9 +309,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         [dict size $failing] endpoints below $eco_hold_margin ps, $inserted buffers; [llength $rerouted] nets routed again"
     lappend summary {*}[timing_summary "after round $round"]
     puts [join [lrange $summary end-1 end] \n]
-
-    # a round takes a detailed route, so each is kept
-    write_db $build_dir/7_eco.odb
 }
 
 # the router's own violations of the last round
