@@ -345,3 +345,31 @@ It fails on a mismatch, a missing file, a compile message, a simulator error or 
 On a netlist the script prepares the cells as ``scripts/scan_flush`` does: physical cells removed, every threshold voltage on the kit's RVT models, and scan flops on the 50 ps wrappers of ``tb/scan_flush_tb.v``.
 On the RTL both runs take 7,692 cycles by pin and 7,691 by packet, the figures of the bench's BIST test.
 On the netlist they are the same; one case, 15,474 cycles, takes about 28 minutes in Icarus Verilog 13.0 (1,696 s for ``clean.case`` on the run 7 netlist), so the netlist runs are started in the background.
+
+On run 11's final netlist (commit adf812d, ``scripts/bist_fault -j 3 -n build/woad_tpr/final.v``) the three default cases passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - By pin (cycles)
+     - By packet (cycles)
+     - Failing macros (macro at row), pin / packet
+     - Simulation (s)
+   * - ``clean.case``
+     - 7,692
+     - 7,691
+     - none / none
+     - 1,928
+   * - ``stuck0_syn.case``
+     - 7,692
+     - 7,691
+     - 18 at 0xff / 18 at 0xff
+     - 1,975
+   * - ``stuck1_bank1_m0_1.case``
+     - 7,692
+     - 7,691
+     - 9 at 0x5a / 9 at 0x5a
+     - 1,965
+
+With ``bad_row.case`` on the same netlist (row 0x5a planted, row 0x5b expected) the script failed, as it must: ``bench: run pin: macro 9 first failing row 90, expected 91``, the same for the packet run, and ``BIST FAULT SCRIPT FAIL: 1 of 1 cases failed`` (2,341 s).

@@ -57,37 +57,37 @@ The state column says what that test or run has shown so far; the README gives t
      - high
      - M7 straps join M6 to M8; 2 mW is added to each macro for 5 mW in all; feed points at a 50 um bump pitch on M9.
      - sign-off checks grid and ir in bist mode, power report's macro total
-     - grid and ir pass sign-off on run 10: 0.891% on VDD and 0.917% on VSS in bist mode with the 50 um bump feed (run 7: 3.48% and 3.71%)
+     - grid and ir pass sign-off on run 11: 0.887% on VDD and 0.914% on VSS in bist mode with the 50 um bump feed (run 7: 3.48% and 3.71%)
    * - DR-8
      - Clock gates above buffer trees lead their flops by 120 to 150 ps and push the far bank past 350 ps of insertion.
      - high
      - Leaf gates of at most 32 flops with no buffer below; macros clocked 40 to 50 ps early at SS.
      - the project's clock script at every corner after the tree
-     - met on run 10's extracted final database: 346.9 ps and 76.2 ps at SS, 278.6 ps and 73.0 ps at TT, 243.6 ps and 78.7 ps at FF (``scripts/clock_report`` in ``make signoff``); runs 6 and 7 read 468 ps and 196 ps at SS
+     - met on run 11's extracted final database: 338.6 ps and 68.4 ps at SS, 272.4 ps and 66.5 ps at TT, 237.7 ps and 72.7 ps at FF (``scripts/clock_report`` in ``make signoff``); runs 6 and 7 read 468 ps and 196 ps at SS
    * - DR-9
      - A core sized from the synthesised netlist ends above 53% once scan, tree, taps and repair are added.
      - medium
      - Core area = (macro area + 1.25 x synthesised cell area) / 0.53.
      - the project's utilisation script on the routed database
-     - 53.19% on run 10's final database (52.96% in runs 6 and 7)
+     - 53.19% on run 11's final database (52.96% in runs 6 and 7)
    * - DR-10
      - The kit's width table on M6 and M7 allows 0.032, 0.160, 0.288, 0.416 and 0.544 um only; a 0.064 um clock wire breaks M6.W.3 and M7.W.3 on every piece shorter than 0.641 um, and the router does not read the table.
      - high
      - Trunk and feed ribs under the non-default rule ``clock_wide``: 0.160 um wide, 0.072 um apart, on M6 and M7.
      - sign-off DRC on the routed tree; the rule in the run 9 record
-     - rule in place on 25 nets; detailed route 0 violations (runs 9 and 10); sign-off DRC on run 10 (252 sampled windows) fails five rules it judges, on M2, M3 and V1, none on M6 or M7; the run 10 record gives the cause found so far
+     - rule in place on 25 nets; detailed route 0 violations (runs 9 to 11); sign-off DRC on run 11 passes: 0 violations on the 252 of 1,260 windows that it samples. Run 10's failures on M2, M3 and V1 came from the ECO's database, written after an in-session extraction that dropped the router's M2 patches (run 11 record)
    * - DR-11
      - 393 um of trunk and 137 um of rib to bank 2's far corner, eight cells from the pin, take 340 to 376 ps at SS against 350.
      - high
      - The trunk is driven in two spans (183.9 um and 209.5 um in run 9) on the wide wire, with bank 0 and the hub branching off; the tree is judged on its extracted figure.
      - ``scripts/clock_report`` on the extracted routed database at SS, TT and FF, with the latest sink by segment
-     - met on run 10 with the tree estimated at 6.6 ohm/um: insertion 346.9 ps SS, 278.6 TT, 243.6 FF; skew 76.2, 73.0, 78.7 ps (run 9 read 116.3 ps of skew)
+     - met on run 11 with the tree estimated at 6.6 ohm/um: insertion 338.6 ps SS, 272.4 TT, 237.7 FF; skew 68.4, 66.5, 72.7 ps (run 9 read 116.3 ps of skew)
    * - DR-12
      - 32 scan-flop clock pins and a 20 um leaf on ICGx5 take 50 to 61 ps at SS, so the gate leads its flops by 55 to 67 ps and the skew reaches 85 to 97 ps.
      - high
      - Gates cloned by location to at most 16 flops within 20 um and sized to their own delay; a sizing step that takes a clock pin over 80 ps at SS is undone.
      - the clock report's gate-to-flop figures at every corner; sign-off's clock-pin slew at TT
-     - clock-pin slew at most 38.1 ps at TT on run 10's extracted final database (flow report); gates -34.4 ps from the flop mean at SS; sign-off's ``clocks`` check on run 10 passes: 37.8 ps at TT, 0 of 15,231 pins over 60 ps
+     - clock-pin slew at most 38.7 ps at TT on run 11's extracted final database (flow report); gates -34.4 ps from the flop mean at SS; sign-off's ``clocks`` check on run 11 passes: 37.9 ps at TT, 0 of 15,231 pins over 60 ps
    * - DR-13
      - At LANES 16 set 0 alone is 2,048 cycles, so the plan's items give 2,074 to 2,076 cycles against 2,080.
      - high as raised
@@ -99,7 +99,7 @@ The state column says what that test or run has shown so far; the README gives t
      - medium
      - ``flow/region_join.tcl`` joins those cells to the strip's group by connection before each legalisation, in the tree, repair and routing ECO stages.
      - the floorplan check on the routed database; the clock report's leaf figures
-     - 457 cells joined by connection at the tree stage (run 10); ``scripts/check_floorplan`` passes on run 10's final database, the fence included
+     - 457 cells joined by connection at the tree stage (run 10); ``scripts/check_floorplan`` passes on run 11's final database, the fence included
    * - SR-1
      - A syndrome beat taken in IDLE starts LOADING one cycle before the read channel's parameter write, which then waits forever with the LLRs queued behind it.
      - high

@@ -67,7 +67,7 @@ Stages
      - ``6_cts.odb``, ``constraints/flow.sdc``
      - ``7_1_global.odb``, ``7_route.odb``, ``route.rpt``, ``route_drc.rpt``, ``antenna.rpt``
    * - ``eco``
-     - ``flow/eco.tcl``, ``flow/slew_repair.tcl``
+     - ``flow/eco.tcl``, ``flow/eco_extract.tcl``, ``flow/slew_repair.tcl``
      - ``7_route.odb``, ``constraints/flow.sdc``
      - ``7_eco.odb``, ``7_eco.spef``, ``eco.rpt``, ``slew_routed.rpt``, ``slew_eco.rpt``
    * - ``fill``
@@ -235,18 +235,19 @@ Repair after routing
 Extraction reads setup, hold and slew differently from the global routes' estimate, so the routed database is repaired again, as a scripted stage of its own (``make eco``, ``flow/eco.tcl``).
 Run 10 read setup -22.1 ps at SS after routing (global route: -8.6 ps), hold -7.0 ps at FF, and no pin over 320 ps.
 
-#. The database is extracted with the platform's rules and the flow SDC is read again at both corners.
+#. The database is extracted with the platform's rules in a child session (``flow/eco_extract.tcl``), and the ECO session reads its SPEF at both corners with the flow SDC.
+   ``extract_parasitics`` re-encodes the database's wires in memory: it drops the router's M2 min-area patches and writes each via stack as one ``VIA12 VIA23`` path. Run 10's ECO extracted in its own session and wrote its database after that; sign-off's routing, DRC and LVS failed on it (run 11's record gives the evidence). The ECO session therefore never extracts.
 #. Setup: ``repair_timing -setup`` on the extracted parasitics; the nets that it changes are estimated from placement. Only sizing, threshold swaps and buffering are allowed, since buffer removal, pin swaps and cloning change a net without a new or resized cell to show it.
 #. Slew: ``repair_design`` on the same parasitics, when a pin is over the limit (``flow/slew_repair.tcl``; ``slew_routed.rpt`` before, ``slew_eco.rpt`` after). With the global routes as its source it stopped run 9 with RSZ-0074.
-#. Hold: every endpoint whose hold slack at either corner is below 5 ps gets one hold buffer (``HB1xp67`` to ``HB4xp67``, RVT) by its pin; for a macro pin, 1 um west of the macro's edge.
+#. Hold: every endpoint whose hold slack at either corner is below 5 ps gets one hold buffer (``HB1xp67`` to ``HB4xp67``, RVT) by its pin; for a macro pin, 1 um outside the macro's pin edge.
    The smallest buffer that covers the miss at the fast corner is taken, as long as the endpoint keeps 10 ps of setup slack at the slow corner; an endpoint without that room, or a port, is listed and left alone.
 #. Every cell placed before the round is locked, so detailed placement moves only new and resized cells; if one finds no site within reach, the legalisation runs again with every cell free.
 #. New cells of the west strip's units join its fence before the detailed placement.
-#. A ``detailed_route`` in a new session does not take the database's wires as its own: with only the changed nets' wires removed, run 10's first try stood at 1.1 million violations at 30% of the first pass (two earlier sessions passed 700,000). The first round therefore removes every signal wire and routes the block again. Run 10's first round routed on the guides of an incremental global route and wrote 23,938 stacked ``VIA12 VIA23`` pairs, which the routing stage's own route does not, and sign-off's DRC failed on M2, M3 and V1 rules; the first round now takes a whole global route, as the routing stage does.
-#. The database is extracted again. A second round runs in the same session only for a real miss (hold or setup below 0 ps, or a slew pin); there the router keeps its routes, and only the changed nets' wires are removed.
+#. The first round removes every signal wire, takes a whole global route and routes the block again. Run 10's first try removed only the changed nets' wires and stood at 1.1 million violations at 30% of the first pass; that session had extracted its database in memory first. A route on wires that were not extracted in the session has not been tried.
+#. The round writes ``7_eco.odb`` right after its detailed route, and the child session extracts that file. A second round runs in the same session only for a real miss (hold or setup below 0 ps, or a slew pin); there the router keeps its routes, and only the changed nets' wires are removed.
 
 ``eco.rpt`` lists the rounds, the cells and buffers of each, the endpoints left alone, the slack after each round, the endpoints still failing and the router's violations; violations left by the last round fail the stage.
-The stage writes ``7_eco.odb`` after each round; it is precious, like ``7_route.odb``.
+The stage writes ``7_eco.odb`` after each round's detailed route; it is precious, like ``7_route.odb``.
 Routing sessions peak at 16 to 29 GB, so they must run alone on a 48 GB machine; in run 7 a sign-off run started beside one and the kernel stopped it.
 
 Fill, database and GDS

@@ -5,9 +5,8 @@ Woad-TPR integration notes
 These notes give what the chip needs to place, clock, feed, constrain and test it.
 The ports, packets and registers are specified in the Woad-TPR interface; the figures here come from the layout and its sign-off.
 
-The block is not signed off.
-Until the final run, the figures of the layout are those of run 7 (the routed database before the hold ECO, judged by ``signoff run signoff/woad_tpr.toml -D layout=build/noeco``) or of run 10, each marked with its run.
-Run 10's final database failed sign-off's equivalence: its scan order stage had changed the function of 18 registers in bank 1. The flow is mended (scan order, commit a28f176) and the stages from the scan order on are being rebuilt; the clock and layout figures of run 10 are not expected to move with it, since the change touches a few scan-out nets.
+Release 1.0 is run 11's final database (commit adf812d): ``make signoff`` from a clean clone gave SIGNOFF PASS, with the views built from the same database.
+Every figure below is run 11's unless it names another run.
 
 Views
 -----
@@ -60,7 +59,7 @@ The views are read back by the tools of the top:
 Outline and pins
 ----------------
 
-The die is 445.824 x 278.640 um, with its origin at the south-west corner (run 7).
+The die is 445.824 x 278.640 um, with its origin at the south-west corner (run 11).
 Signals use M1 to M7; M8 and M9 carry power only.
 
 .. list-table::
@@ -88,7 +87,7 @@ Signals use M1 to M7; M8 and M9 carry power only.
      -
 
 The order of the pins along each edge, and each pin's position, are given in the Woad-TPR interface, sections Test pins and pin order and Pin positions.
-The supply pins are the 81 VDD and 82 VSS straps on M9 (run 10, grid B: M8 and M9 every 5.4 um).
+The supply pins are the 81 VDD and 82 VSS straps on M9 (run 11, grid B: M8 and M9 every 5.4 um); the abstract has 163 supply pin shapes.
 
 Clock
 -----
@@ -98,7 +97,7 @@ It enters on the west edge at mid-height, beside ``rst_n``.
 The read channel and the buffer manager are balanced to the block's insertion delay, so the top must know it at each corner.
 
 The table gives the insertion delay (the latest clock pin), the skew over every flop, clock-gate and macro clock pin, and the mean arrival at the flops, from ``scripts/clock_report`` on the extracted routed database (arrival midway between early and late).
-The figures are run 10's final database (``make signoff``, commit f82ef79); the rebuild after the scan order change replaces them.
+The figures are run 11's final database (``make signoff``, commit adf812d).
 
 .. list-table::
    :header-rows: 1
@@ -109,23 +108,24 @@ The figures are run 10's final database (``make signoff``, commit f82ef79); the 
      - Mean flop arrival (ps)
      - Source
    * - SS
-     - 346.9
-     - 76.2
-     - 323.8
-     - run 10
+     - 338.6
+     - 68.4
+     - 321.9
+     - run 11
    * - TT
-     - 278.6
-     - 73.0
-     - 255.1
-     - run 10
+     - 272.4
+     - 66.5
+     - 253.2
+     - run 11
    * - FF
-     - 243.6
-     - 78.7
-     - 215.9
-     - run 10
+     - 237.7
+     - 72.7
+     - 214.1
+     - run 11
 
-The bounds are 350 ps of insertion and 80 ps of skew at every corner; run 10 meets both (run 7 read 437.6 ps and 182.4 ps at SS).
-The clock-pin slew is at most 38.1 ps at TT with extracted parasitics (``route_clock_typical.rpt``, run 10).
+The bounds are 350 ps of insertion and 80 ps of skew at every corner; run 11 meets both (run 7 read 437.6 ps and 182.4 ps at SS).
+With the 5% late derate of the constraints, the latest clock pin reads 363.9 ps at SS (``route_clock_slow.rpt``); the bound is judged on the underated arrival.
+The clock-pin slew is at most 38.7 ps at TT with extracted parasitics (``route_clock_typical.rpt``, run 11).
 
 Port budgets
 ------------
@@ -150,9 +150,9 @@ The least delay is 0 for every port.
      - 470
 
 The constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output, a clock uncertainty of 28 ps for setup and 8 ps for hold, derates of 0.95 and 1.05 on cells and nets, and 0.90 and 1.10 on the macros.
-The sign-off measured the port registers' clock arrival within 34.1 ps of the mean at SS, 29.5 ps at TT and 28.9 ps at FF, against 47.15 ps (run 7).
+The sign-off measured the port registers' clock arrival within 23.0 ps of the mean at SS, 28.5 ps at TT and 34.6 ps at FF, against 47.15 ps (run 11).
 
-The SDC views resolve the mean arrival to these numbers (``flow/views_sdc.tcl`` on run 7's database; run 7):
+The SDC views resolve the mean arrival to these numbers (``flow/views_sdc.tcl`` on run 11's final database):
 
 .. list-table::
    :header-rows: 1
@@ -162,54 +162,58 @@ The SDC views resolve the mean arrival to these numbers (``flow/views_sdc.tcl`` 
      - TT (ps)
      - FF (ps)
    * - func
-     - 386.9
-     - 297.7
-     - 247.4
+     - 321.9
+     - 253.2
+     - 214.1
    * - bist
-     - 386.9
-     - 297.7
-     - 247.4
+     - 321.9
+     - 253.2
+     - 214.1
    * - shift
-     - 389.5
-     - 297.0
-     - 244.6
+     - 318.8
+     - 247.5
+     - 206.7
    * - capture
-     - 386.9
-     - 297.7
-     - 247.4
+     - 321.9
+     - 253.2
+     - 214.1
 
 In shift mode the clock gates' test enable is held at 1, and the timer then passes no clock through them, so the mean counts only the ungated registers.
 
-The port slacks of the views differ from the sign-off's, which times the budgets against the reference register (run 7, func mode):
+The views' port slacks in func mode (``readback.txt``, run 11):
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - Views (ps)
-     - Sign-off (ps)
-   * - worst setup to an output, SS
-     - 25.4
-     - 54.2
-   * - worst hold to an output, SS
-     - 80.0
-     - 108.8
-   * - worst setup to an output, TT
-     - 130.1
-     - 151.2
-   * - worst setup from an input, TT (the sign-off's worst setup path at TT)
-     - 213.5
-     - 192.4
-   * - worst setup to an output, FF
-     - 193.1
-     - 210.6
-   * - worst setup from an input, FF (the sign-off's worst setup path at FF)
-     - 266.7
-     - 249.1
+   * - Corner
+     - setup from inputs (ps)
+     - hold from inputs (ps)
+     - setup to outputs (ps)
+     - hold to outputs (ps)
+     - worst setup / hold over all paths (ps)
+   * - SS
+     - 115.5
+     - 37.1
+     - 30.5
+     - 52.3
+     - 0.9 / 21.6
+   * - TT
+     - 209.3
+     - 30.0
+     - 116.4
+     - 18.3
+     - 116.4 / 11.6
+   * - FF
+     - 255.3
+     - 22.0
+     - 169.1
+     - -3.0
+     - 169.1 / -3.0
 
-So the views are 17.5 to 28.8 ps more pessimistic at the outputs and 17.6 to 21.1 ps less pessimistic at the inputs.
-The cause was not analysed; until it is, the top must not take the views' input slack as the block's.
-The worst setup (+13.7 ps) and hold (-16.9 ps) over all paths equal the sign-off's.
+The FF views read -3.0 ps of hold to an output in func, bist and capture.
+Sign-off times the same budgets against the register whose clock arrival is nearest the mean and reads at least +1.7 ps of hold on every path at FF, outputs included.
+In run 7 the views were 17.5 to 28.8 ps more pessimistic than the sign-off at the outputs and 17.6 to 21.1 ps less pessimistic at the inputs; the cause was not analysed.
+Until it is, the top must take neither the views' input slack nor their output hold as the block's: the sign-off's figures are the block's.
 
 Reset
 -----
@@ -273,14 +277,14 @@ The chains are stitched by location after placement; the chain report ``scan_cha
    * - 0
      - 951
      - odd: each bit comes out inverted
-     - run 7
+     - run 11
    * - 1 to 15
      - 952
      - even
-     - run 7
+     - run 11
 
 The 15,231 scan flops spread over the chains within 0.11%.
-``scripts/scan_flush`` shifted a pattern through all 16 chains of run 10's final database in shift mode at 10 ns and passed (run 7's too).
+``scripts/scan_flush`` shifted a pattern through all 16 chains of run 11's final database in shift mode at 10 ns and passed (runs 7 and 10 too).
 
 Memory BIST
 -----------
@@ -304,12 +308,22 @@ BIST_FAIL and BIST_RESULT0 to BIST_RESULT3 give each macro's fail bit and first 
      - 7,692
      - 7,691
      - all 19 clear
-     - sign-off ``bench``, run 7
+     - sign-off ``bench``, run 11
    * - final routed, scan-inserted netlist, run ``test=bist``, from three random starts and all ones
      - 7,692
      - 7,691
      - all 19 clear
-     - sign-off ``gatesim``, run 7
+     - sign-off ``gatesim``, run 11
+   * - final netlist, ``scripts/bist_fault`` with ``clean.case``
+     - 7,692
+     - 7,691
+     - all 19 clear
+     - own script, run 11
+   * - final netlist, ``scripts/bist_fault`` with one stuck cell planted in macro 9 (row 0x5a) or macro 18 (row 0xff)
+     - 7,692
+     - 7,691
+     - the planted macro alone, at the planted row
+     - own script, run 11
 
 The bound is 12,000 cycles.
 The bench reads BIST_FAIL and all four result registers after each run and requires them to be zero; it counts from the first cycle with ``tst_bist_start`` high, or from the last beat of the packet, to the first cycle with ``tst_bist_done`` high.
@@ -330,11 +344,11 @@ A different feed changes the figure.
      - Value
      - Source
    * - power in bist mode, TT, ``test=bist`` activity
-     - 135.8 mW, 95.5 mW of it in the 19 macros
-     - sign-off ``power``, run 7
+     - 137.1 mW, 95.5 mW of it in the 19 macros; 2.6 mW of leakage
+     - sign-off ``power``, run 11
    * - static IR drop, bist mode
-     - 3.48% on VDD, 3.71% on VSS, against 2%
-     - sign-off ``ir``, run 7
+     - 0.887% on VDD (6.21 mV), 0.914% on VSS (6.40 mV), against 2%; worst at ``clkfeed_1_0_south_1``
+     - sign-off ``ir``, run 11
 
 Each macro is counted at 5 mW in bist mode: the macro's Liberty gives about 3 mW at 943 ps, and the sign-off adds 2 mW to each.
 The block's drop adds to the chip's own, so the 2% limit is the block's share.
@@ -353,11 +367,10 @@ These figures rest on it and are estimates:
 Open items
 ----------
 
-The block is not signed off; ``signoff/pending`` is empty, since no miss has been through three attempts.
+Run 11's sign-off (``make signoff``, commit adf812d) passes every check: SIGNOFF PASS, 29 checks passed, ``signoff/pending`` empty.
+What the top should know:
 
-Run 10's sign-off (``make signoff``, commit f82ef79) passes timing in every mode and corner (setup +6.4 ps, hold +4.6 ps), clocks (37.8 ps of clock-pin slew at TT), electrical, ir (0.891% on VDD, 0.917% on VSS) and power (137.1 mW), and fails:
-
-* equiv, rtl and gatesim: the scan order stage changed 18 registers of bank 1 (mended in commit a28f176; not yet signed off);
-* routing, drc and lvs: the ECO's second routing of the block wrote stacked ``VIA12 VIA23`` pairs; sign-off finds min-area and corner-spacing items, five DRC rules on M2, M3 and V1, and 15 M2 shapes missing from the GDS.
-
-The views and every figure marked run 7 above are to be written again from the final database.
+* Setup at SS is met by 0.9 ps and hold at FF by 1.7 ps.
+* The DRC judged 252 of the die's 1,260 windows; the tool samples them.
+* The kit has no LVS deck: the sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.
+* The FF views read -3.0 ps of hold to an output (see Port budgets).

@@ -107,5 +107,14 @@ Runs
      - 0
      - 0 router violations; sign-off results in the record
      - 10,927.4 routed
+   * - 11
+     - a28f176 to adf812d
+     - run 10's stages rebuilt from the scan order on; the ECO extracts in a child session, so its database keeps the router's M2 patches; ECO, fill, GDS, the whole sign-off and the views; SIGNOFF PASS; record ``r11_signoff.rst``
+     - +0.9 slow (sign-off, every mode)
+     - 0
+     - +13.6 slow, +1.7 fast (sign-off, every mode)
+     - 0
+     - 0 violations (sign-off drc on 252 of 1,260 windows), routing and lvs pass
+     - 10,926.4 routed
 
 WNS and TNS are setup figures at the slow corner; runs 1 to 3 have an ideal clock.
