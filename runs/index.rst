@@ -117,4 +117,6 @@ Runs
      - 0 violations (sign-off drc on 252 of 1,260 windows), routing and lvs pass
      - 10,926.4 routed
 
+Release 1.0 is run 11; its release run is recorded in ``release_1_0.rst``.
+
 WNS and TNS are setup figures at the slow corner; runs 1 to 3 have an ideal clock.

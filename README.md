@@ -4,51 +4,58 @@ Woad-TPR is the track-level soft-parity recovery engine of a hard-disk drive SoC
 It takes the 4-bit LLRs of up to three failed 4-KiB sectors from the read channel and the two parity syndromes of the good sectors from the buffer manager, runs offset min-sum check updates over both parity sets, and returns extrinsic priors for the next detection pass.
 The block is `woad_tpr`, flat in ASAP7 at 943 ps, with 19 fakeram7_256x256 macros, memory BIST and 16 scan chains.
 
-![run 10's final layout](runs/r10_final.png)
+![run 11's final layout](runs/r11_final.png)
 
-Run 10's final layout (445.824 x 278.640 um; macros in three banks and the syndrome unit, the west strip of port units at the left edge).
+Run 11's final layout (445.824 x 278.640 um; macros in three banks and the syndrome unit, the west strip of port units at the left edge).
 
 ## Status
 
-The block is not signed off, and release 1.0 has not been made.
-
-- Run 10 (flow of commits a57353d to f82ef79) routed, repaired and filled the block and ran the whole sign-off: `make signoff` from a clean clone at commit f82ef79.
-  Its verdict is SIGNOFF FAIL: 23 checks pass; gatesim, equiv, rtl, routing, drc and lvs fail.
-- The failures of function (equiv, rtl, gatesim: 18 registers of bank 1) come from the scan order stage, which moved the input of scan-out buffers that also drove functional loads.
-  Commit a28f176 mends `flow/scan_order.tcl`; the rebuilt `6_2_order.odb` passes sign-off's equivalence check.
-  The stages from the scan order on were rebuilt up to the routed database (0 violations, no stacked vias); the ECO stage stopped on a crash of the resizer (signal 11), which the present `flow/eco.tcl` avoids. No ECO, fill or sign-off has run on the rebuilt database.
-- routing, drc and lvs fail after the ECO's second routing of the block, which wrote stacked vias that the routing stage's own route does not (see below).
-- The figures of the run are in the table below and in `runs/r10_closure.rst`.
+Release 1.0 is run 11, commit adf812d: `make signoff` from a clean clone gave SIGNOFF PASS (29 checks passed, `signoff/pending` empty), and the release run `signoff run signoff/woad_tpr.toml --release` in the same clone, after `make views`, gave SIGNOFF PASS (30 checks passed, the record check's figures within their tolerance of `runs/signoff.csv`).
+The tag `v1.0` marks the commit that records the release; the flow and RTL in it are those of adf812d.
+Every figure below comes from that run unless its source names another.
+The run record is `runs/r11_signoff.rst`; the release run's record is `runs/release_1_0.rst`.
 
 ## Targets and results
 
-Figures of run 10, commit f82ef79, unless the source says otherwise; "sign-off" is `signoff run signoff/woad_tpr.toml` inside `make signoff`.
-
 | Target | Bound | Measured | Source |
 |---|---|---|---|
-| function of the final netlist | equal to RTL and synthesis | 18 registers of bank 1 differ (scan order fault, mended in a28f176, not yet rebuilt) | sign-off equiv, rtl, gatesim: FAIL |
-| prior latency, 1 iteration | at most 2,080 cycles | 2,066 cycles | bench (RTL unchanged since run 7); sign-off bench passes in run 10 |
-| sector streaming | at most 2,048 cycles | 2,048 cycles | as above |
-| iteration | 65,536 / LANES = 4,096 cycles | 4,096 cycles | as above |
-| BIST of 19 macros | at most 12,000 cycles | 7,692 by pin, 7,691 by packet on RTL; run 7's final netlist the same; a planted cell fails only its macro, at its row | bench; gatesim of run 7; `scripts/bist_fault` |
-| standard cells | about 50,000 (ceiling 100,000) | 64,238 synthesised at LANES 16; 72,951 in the final layout | sign-off size; `scripts/slvt_share` |
+| function of the final netlist | equal to RTL and synthesis | equal | sign-off equiv, rtl, gatesim: PASS |
+| prior latency, 1 iteration | at most 2,080 cycles | 2,066 cycles | sign-off bench |
+| sector streaming | at most 2,048 cycles | 2,048 cycles | sign-off bench |
+| iteration | 65,536 / LANES = 4,096 cycles | 4,096 cycles | sign-off bench |
+| BIST of 19 macros | at most 12,000 cycles | 7,692 by pin, 7,691 by packet, on RTL and on the final netlist, all fail bits clear; a planted cell fails only its macro, at its row, on the final netlist | sign-off bench and gatesim; `scripts/bist_fault -n` |
+| standard cells | about 50,000 (ceiling 100,000) | 64,238 synthesised at LANES 16; 72,937 in the final layout | sign-off size; `scripts/slvt_share` |
 | utilisation | 53% | 53.19% | `scripts/utilisation` |
-| outline | 1.6:1, die at most 124,300 um2 | 445.824 x 278.640 um (124,224 um2) | floorplan |
+| outline | 1.6:1, die at most 124,300 um2 | 445.824 x 278.640 um (124,224 um2) | sign-off goals |
 | SLVT share | at most 32% | 13.94% | `scripts/slvt_share` |
-| setup, every mode | 0 ps | +6.4 ps SS, +143.4 ps TT, +192.5 ps FF (func and bist) | sign-off slack: PASS |
-| hold, every mode | 0 ps | +22.4 ps SS, +12.5 ps TT, +4.6 ps FF | sign-off slack: PASS |
-| data slew and capacitance | Liberty limits (320 ps) | 0 pins over, every mode and corner | sign-off electrical: PASS |
-| insertion delay | at most 350 ps | 346.9 ps SS, 278.6 ps TT, 243.6 ps FF | `scripts/clock_report` on the extracted final database |
-| skew | at most 80 ps | 76.2 ps SS, 73.0 ps TT, 78.7 ps FF | `scripts/clock_report` |
-| clock-pin slew at TT | at most 60 ps | 37.8 ps, 0 of 15,231 pins over; port skew within bounds | sign-off clocks: PASS |
-| static IR drop, bist mode, 50 um bumps | at most 2% per rail | 0.891% VDD, 0.917% VSS | sign-off ir: PASS |
-| scan chains | 16, lengths within 5% | 951 to 952 flops (0.105%); all 16 flushed on the final database | `scripts/scan_flush`, `scripts/check_floorplan` |
-| hold buffers | fewer than run 7's 7,268 | 4,639 after the tree, 156 in the ECO | `cts.rpt`, `eco.rpt` |
+| setup, every mode | 0 ps | +0.9 ps SS, +134.3 ps TT, +185.0 ps FF (func and bist) | sign-off slack: PASS |
+| hold, every mode | 0 ps | +13.6 ps SS, +11.6 ps TT, +1.7 ps FF | sign-off slack: PASS |
+| data slew and capacitance | Liberty limits (320 ps) | 0 pins over; worst 299.3 ps at SS | sign-off electrical: PASS |
+| insertion delay | at most 350 ps | 338.6 ps SS, 272.4 ps TT, 237.7 ps FF | `scripts/clock_report` on the extracted final database |
+| skew | at most 80 ps | 68.4 ps SS, 66.5 ps TT, 72.7 ps FF | `scripts/clock_report` |
+| clock-pin slew at TT | at most 60 ps | 37.9 ps, 0 of 15,231 pins over; port skew at most 34.6 ps against 47.15 ps | sign-off clocks: PASS |
+| static IR drop, bist mode, 50 um bumps | at most 2% per rail | 0.887% VDD, 0.914% VSS | sign-off ir: PASS |
+| scan chains | 16, lengths within 5% | 951 to 952 flops (0.11%); all 16 flushed on the final database | `scripts/scan_flush`, `scripts/check_floorplan` |
+| hold buffers | fewer than run 7's 7,268 | 4,639 after the tree, 150 in the ECO | `cts.rpt`, `eco.rpt` |
 | router violations, overflow | 0 | 0 and 0 | route and ECO stages |
-| routing rules | clean | min-area and corner-spacing items on M2 to M7 (Min_Area M2: 33,137), the first at one of the ECO's stacked vias | sign-off routing: FAIL |
-| DRC | clean | 5 judged rules fail on M2, M3 and V1 (V1.M2.EN.2: 36,164 markers in 252 of 1,260 windows) | sign-off drc: FAIL |
-| LVS | clean | 15 M2 shapes of the database missing from the GDS; shorts and opens pass | sign-off lvs: FAIL |
+| routing rules | clean | 0 opens, 0 shorts, 0 violations | sign-off routing: PASS |
+| DRC | clean | 0 violations on the 252 of 1,260 windows that the tool samples | sign-off drc: PASS |
+| LVS | clean | 0 shorts, 0 opens; no device extracted (the kit has no LVS deck) | sign-off lvs: PASS |
 | power, bist mode | none | 137.1 mW at TT, `test=bist` activity | sign-off power: PASS |
+
+## Hand-off views
+
+`make views` builds them from the final database into `build/woad_tpr/views`; `doc/integration.rst` describes each and gives the figures the top needs.
+
+- `woad_tpr.gds`: layout (the macros are empty cells; the kit has no layout for them).
+- `woad_tpr.lef`: abstract with every pin open to its edge.
+- `woad_tpr.v`: scan-inserted netlist without taps and fill.
+- `woad_tpr.spef`: extracted parasitics.
+- `woad_tpr_ss.lib`, `woad_tpr_tt.lib`, `woad_tpr_ff.lib`: timing models of func mode, one corner a session.
+- `woad_tpr_MODE_CORNER.sdc`: func, bist, shift and capture at SS, TT and FF, with the port delays as numbers.
+- `readback.txt`: each view read back by OpenROAD, KLayout and OpenSTA; run 11's passes at every corner.
+
+The register map, BIST results order and pin order are in `doc/interface.rst`; BIST in `doc/bist.rst`.
 
 ## Build and test
 
@@ -77,26 +84,27 @@ The specification is in `doc/`: `specification.rst` (function, units, memories),
 ## RTL freeze
 
 The RTL is frozen at commit 6b33819, the last commit that changed `rtl/`.
-The whole sign-off of run 7 found no fault of function: bench, gatesim on the synthesised and final netlists, equivalence, RTL match, structure and crossings pass.
-Run 10's final netlist failed equivalence, RTL match and gatesim through a fault of the scan order stage, not of the RTL (see below).
+The whole sign-offs of runs 7 and 11 found no fault of function: bench, gatesim on the synthesised and final netlists, equivalence, RTL match, structure and crossings pass.
+Run 10's final netlist failed equivalence, RTL match and gatesim through a fault of the scan order stage, not of the RTL; run 11's passes all three.
 From now on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 ## What is closed and what is open
 
-Closed on run 10 (commit f82ef79), by sign-off unless named:
+Closed on run 11 (commit adf812d), by sign-off unless named:
 
-- timing: setup and hold in func, bist, shift and capture at SS, TT and FF (slack), corners, parasitics, data slew and capacitance (electrical), sdc, constrained, exceptions; the flow's own extraction agrees to 0.1 ps.
-- clock tree: insertion and skew within 350 ps and 80 ps at every corner (`scripts/clock_report`); clock-pin slew 37.8 ps at TT and port skew (sign-off clocks).
-- static IR drop in bist mode: 0.891% on VDD, 0.917% on VSS (ir); power 137.1 mW.
-- placement, macros, grid, power; crossings, structure, design, bench, coverage, mutants, faults, size, goals.
-- the project's scripts on the final database: utilisation 53.19%, SLVT 13.94%, floorplan check with the west-strip fence, scan flush of all 16 chains, four-state reset check.
-- hold buffers: 4,639 after the tree and 156 in the ECO, against run 7's 7,268 and 3,495 of them on scan inputs alone.
+- function: equiv, rtl and gatesim on the final netlist; bench, coverage, mutants, faults, structure, crossings, design, size, goals.
+- timing: setup and hold in func, bist, shift and capture at SS, TT and FF (slack), corners, parasitics, electrical, sdc, constrained, exceptions, clocks.
+- layout: routing, drc, lvs, grid, placement, macros.
+- static IR drop and power in bist mode.
+- the project's scripts on the final database: utilisation, SLVT share, floorplan check with the west-strip fence, scan flush of all 16 chains, four-state reset check, clock report, BIST with planted faults on the final netlist.
+- the hand-off views, read back at every corner.
 
-Open:
+Open or thin:
 
-- function of the final netlist (equiv, rtl, gatesim): the scan order stage changed 18 registers of bank 1; `flow/scan_order.tcl` is mended (commit a28f176) and its database passes equiv, but the stages after it have not been signed off again.
-- routing, DRC and LVS (gds/wires): the ECO's second routing of the whole block in a new session writes 23,938 stacked `VIA12 VIA23` pairs that the routing stage's own detailed route does not; sign-off's routing check finds min-area and corner-spacing items (33,137 on M2), its DRC fails five M2, M3 and V1 rules, and 15 M2 shapes of the database are missing from the GDS. The present `flow/eco.tcl` gives the ECO's first round a whole global route, as the routing stage has; a session of it ran up to its detailed route, and its routing has not been judged. The fallback is to route the ECO's changes in the routing session, as run 7 did.
-- the hand-off views of run 10 were not built: `make views` was stopped once the netlist was found faulty. The views of run 7 are the last built (`doc/integration.rst`).
-- release 1.0 and its release run.
+- setup at SS is met by 0.9 ps and hold at FF by 1.7 ps.
+- the DRC judged 252 of the die's 1,260 windows; the others were not checked.
+- the FF SDC views read -3.0 ps of hold to an output; sign-off reads +1.7 ps or more on every path. The views' difference from the sign-off at the ports was not analysed (`doc/integration.rst`, Port budgets).
+- no check of function follows the scan order stage inside the flow; run 10's fault there surfaced only in sign-off's equiv.
+- the first round of the ECO routes the whole block again; a route that keeps the unchanged wires in a new session has not been tried since the extraction fault was found.
 
-`signoff/pending` is empty: no miss has been through three attempts, so none is listed, and the verdict of a sign-off run on the present flow is FAIL until the items above close.
+`signoff/pending` is empty.
