@@ -35,8 +35,8 @@ Modes
      - ``constraints/shift.sdc``
      - 10,000 ps
      - 1
-     - 1
-     - scan chains, macros disabled, clock gates forced open
+     - free; 1 at the scan flops' ``SE`` pins
+     - scan chains, macros disabled, ``tst_scan_en`` to the clock gates' ``SE`` pins
    * - capture
      - ``constraints/capture.sdc``
      - 10,000 ps
@@ -125,7 +125,7 @@ They are constrained like the other test pins from the start.
 Case analysis
 -------------
 
-Case analysis on ``tst_mode`` and ``tst_scan_en`` is the only kind of exception in the sign-off SDC.
+Case analysis on ``tst_mode``, on ``tst_scan_en`` and, in shift, on the scan flops' ``SE`` pins is the only kind of exception in the sign-off SDC.
 There is no false path, multicycle path, maximum delay or disabled arc.
 
 .. list-table::
@@ -141,13 +141,20 @@ There is no false path, multicycle path, maximum delay or disabled arc.
      - ``tst_mode`` 0, ``tst_scan_en`` 0
      - BIST runs at speed on the functional paths, with the scan controls inactive
    * - shift
-     - ``tst_mode`` 1, ``tst_scan_en`` 1
-     - the memories are disabled, the scan multiplexers select the chains, and the clock gates are forced open
+     - ``tst_mode`` 1; the ``SE`` pin of every scan flop (``SDFH*``) 1
+     - the memories are disabled and the scan multiplexers select the chains
    * - capture
      - ``tst_mode`` 1, ``tst_scan_en`` 0
      - the memories are disabled and every scan multiplexer selects its data input
 
-Since both pins are held in every mode, no sign-off mode times a change of ``tst_mode`` or ``tst_scan_en`` itself.
+In shift the enable is held at the scan flops' ``SE`` pins and not at ``tst_scan_en``.
+That port also drives the ``SE`` pin of every clock gate (``rtl/tpr_icg.v``).
+The kit's gate gives ``GCLK`` as a state function, and its arc from ``CLK`` to ``GCLK`` carries conditions; with ``SE`` a constant 1, OpenSTA disables the arc (``report_disabled_edges``: ``constant SE=1``), passes no rising edge and leaves every register behind a gate untimed.
+With case 1 on the port, the netlist of the tree stage read with the kit's Liberty at SS left 18,817 endpoints unconstrained (13,185 scan inputs, 688 data inputs, the rest macro pins and ``rc_out_data``); with case 1 on the ``SE`` pins it leaves none.
+The sign-off times with its own copy of the kit's sequential Liberty, in which that arc's condition is removed; the same database read with that copy and case 1 on the port also left none, with the same mean clock arrival (215.7 ps) as the pins' form with the kit's Liberty.
+So release 1.0's sign-off timed every chain link in shift; its hand-off views and any top that reads the kit's Liberty did not, and need the pins' form.
+In shift, ``tst_scan_en`` is therefore free and timed against its 470 ps budget into the clock gates' ``SE`` pins.
+``tst_mode`` is held in every mode, and no sign-off mode times a change of it.
 
 Flow constraints
 ----------------
