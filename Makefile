@@ -36,7 +36,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 	eco route_timing gds check check_final clean FORCE
 all: final check views
 
-final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route_timing.rpt $(BUILD_DIR)/congestion.png check_final
+final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route_timing.rpt $(BUILD_DIR)/congestion.png $(BUILD_DIR)/scan_order_check.txt check_final
 
 synth: $(BUILD_DIR)/1_synth.v
 count: $(BUILD_DIR)/cells.rpt
@@ -150,6 +150,12 @@ $(BUILD_DIR)/stamp/scan_order: $(BUILD_DIR)/6_1_tree.odb flow/settings.tcl flow/
 $(BUILD_DIR)/6_2_order.odb: $(BUILD_DIR)/stamp/scan_order
 	$(call run,scan_order,$(OPENROAD) flow/scan_order.tcl)
 
+# the scan order stage changes only scan connections: every functional pin of
+# 6_2_order.odb keeps the driver it has in 6_1_tree.odb
+$(BUILD_DIR)/scan_order_check.txt: $(BUILD_DIR)/6_1_tree.odb $(BUILD_DIR)/6_2_order.odb flow/check_scan_order.tcl
+	$(call run,scan_order_check,BEFORE_DB=$(BUILD_DIR)/6_1_tree.odb AFTER_DB=$(BUILD_DIR)/6_2_order.odb \
+		REPORT=$@ $(OPENROAD) flow/check_scan_order.tcl)
+
 $(BUILD_DIR)/stamp/cts: $(BUILD_DIR)/6_2_order.odb $(SDC_DEPS) flow/settings.tcl flow/clock_settings_trunk.tcl \
 		flow/cts_repair.tcl flow/region_join.tcl flow/clock_report.tcl FORCE
 	$(call stamp)
@@ -217,7 +223,7 @@ $(BUILD_DIR)/stamp/congestion: $(BUILD_DIR)/final.odb flow/congestion_map.py FOR
 $(BUILD_DIR)/congestion.png: $(BUILD_DIR)/stamp/congestion
 	$(call run,congestion,python3 flow/congestion_map.py $(BUILD_DIR)/final.def $(TECH_LEF) $@ $(BUILD_DIR)/congestion.txt)
 
-check: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/cells.rpt
+check: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/cells.rpt $(BUILD_DIR)/scan_order_check.txt
 	scripts/utilisation $(BUILD_DIR)/5_place.odb
 	scripts/slvt_share $(BUILD_DIR)/5_place.odb
 	scripts/check_floorplan $(BUILD_DIR)/5_place.odb
@@ -227,6 +233,23 @@ check: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/cells.rpt
 	grep -q "^FAIL  strip units' cells inside the region (1 outside" $(BUILD_DIR)/check_bad_strip.txt
 	# cells that repair adds for the strip's units stay in its fence
 	DATABASE=$(BUILD_DIR)/5_place.odb OUTPUT=$(BUILD_DIR)/join_test.odb $(OPENROAD) tests/cases/floorplan/join_buffers.tcl
+	# the scan order check fails when a buffer that drives function takes the
+	# last flop and the scan-out path (run 10's fault), and names its input pin
+	DATABASE=$(BUILD_DIR)/6_2_order.odb OUTPUT=$(BUILD_DIR)/bad_scan_end.odb \
+		$(OPENROAD) tests/cases/scan_order/move_chain_end_buffer.tcl > $(BUILD_DIR)/bad_scan_end.log 2>&1
+	! BEFORE_DB=$(BUILD_DIR)/6_1_tree.odb AFTER_DB=$(BUILD_DIR)/bad_scan_end.odb REPORT=$(BUILD_DIR)/check_bad_scan_end.txt \
+		$(OPENROAD) flow/check_scan_order.tcl > $(BUILD_DIR)/check_bad_scan_end.log 2>&1
+	grep -q "^SCAN ORDER CHECK FAIL: [0-9]* differences" $(BUILD_DIR)/check_bad_scan_end.txt
+	pin=$$(sed -n 's/^planted pin //p' $(BUILD_DIR)/bad_scan_end.log) && test -n "$$pin" && \
+		grep -qF "  $$pin driver " $(BUILD_DIR)/check_bad_scan_end.txt
+	# and when one scan flop's D pin takes another flop's output
+	DATABASE=$(BUILD_DIR)/6_2_order.odb OUTPUT=$(BUILD_DIR)/bad_scan_d.odb \
+		$(OPENROAD) tests/cases/scan_order/reconnect_d_pin.tcl > $(BUILD_DIR)/bad_scan_d.log 2>&1
+	! BEFORE_DB=$(BUILD_DIR)/6_1_tree.odb AFTER_DB=$(BUILD_DIR)/bad_scan_d.odb REPORT=$(BUILD_DIR)/check_bad_scan_d.txt \
+		$(OPENROAD) flow/check_scan_order.tcl > $(BUILD_DIR)/check_bad_scan_d.log 2>&1
+	grep -q "^SCAN ORDER CHECK FAIL: 1 differences" $(BUILD_DIR)/check_bad_scan_d.txt
+	pin=$$(sed -n 's/^planted pin //p' $(BUILD_DIR)/bad_scan_d.log) && test -n "$$pin" && \
+		grep -qF "  $$pin driver " $(BUILD_DIR)/check_bad_scan_d.txt
 
 check_final: $(BUILD_DIR)/final.odb
 	scripts/utilisation $(BUILD_DIR)/final.odb
