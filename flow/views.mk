@@ -7,11 +7,17 @@ VIEWS_WORK := $(BUILD_DIR)/views_work
 VIEW_MODES := func bist shift capture
 VIEW_CORNERS := ss tt ff
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+# bist mode has func's constraints but for case analysis of the same values,
+# so func's model serves it
+VIEW_LIB_MODES := func shift capture
+VIEW_LIBS := $(foreach mode,$(VIEW_LIB_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+# the sign-off's timing folder, whose port slacks the views must reproduce
+SIGNOFF_TIMING ?= build/signoff/full/timing
 VIEWS_ENV := VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
 
 .PHONY: views views_readback
-views: $(VIEWS_DIR)/woad_tpr.gds $(VIEWS_DIR)/woad_tpr.lef $(VIEWS_DIR)/woad_tpr.v $(VIEWS_DIR)/woad_tpr.spef \
-	$(VIEW_CORNERS:%=$(VIEWS_DIR)/woad_tpr_%.lib) $(VIEW_SDCS:%=$(VIEWS_DIR)/woad_tpr_%.sdc) \
+views: $(VIEWS_DIR)/readback_bad.txt $(VIEWS_DIR)/woad_tpr.gds $(VIEWS_DIR)/woad_tpr.lef $(VIEWS_DIR)/woad_tpr.v $(VIEWS_DIR)/woad_tpr.spef \
+	$(VIEW_LIBS:%=$(VIEWS_DIR)/woad_tpr_%.lib) $(VIEW_SDCS:%=$(VIEWS_DIR)/woad_tpr_%.sdc) \
 	$(VIEWS_DIR)/readback.txt
 
 views_readback: $(VIEWS_DIR)/readback.txt
@@ -53,23 +59,42 @@ $(VIEW_SDCS:%=$(VIEWS_DIR)/woad_tpr_%.sdc): $(VIEWS_DIR)/woad_tpr_%.sdc: $(BUILD
 	$(call run,views_sdc_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 		$(VIEWS_ENV) $(OPENROAD) flow/views_sdc.tcl)
 
-# one timing model a corner, each in a session of its own, from the func SDC
-$(VIEW_CORNERS:%=$(BUILD_DIR)/stamp/views_lib_%): $(BUILD_DIR)/stamp/views_lib_%: $(VIEWS_DB)/final.odb \
-		$(VIEWS_WORK)/woad_tpr.spef $(VIEWS_DIR)/woad_tpr_func_%.sdc flow/settings.tcl flow/views_lib.tcl FORCE
+# one timing model a mode and corner, each in a session of its own, from that
+# mode's SDC view
+$(VIEW_LIBS:%=$(BUILD_DIR)/stamp/views_lib_%): $(BUILD_DIR)/stamp/views_lib_%: $(VIEWS_DB)/final.odb \
+		$(VIEWS_WORK)/woad_tpr.spef $(VIEWS_DIR)/woad_tpr_%.sdc flow/settings.tcl flow/views_lib.tcl FORCE
 	$(call stamp,$(VIEWS_DIR))
 
-$(VIEW_CORNERS:%=$(VIEWS_DIR)/woad_tpr_%.lib): $(VIEWS_DIR)/woad_tpr_%.lib: $(BUILD_DIR)/stamp/views_lib_%
-	$(call run,views_lib_$*,VIEW_CORNER=$* $(VIEWS_ENV) $(OPENROAD) flow/views_lib.tcl)
+$(VIEW_LIBS:%=$(VIEWS_DIR)/woad_tpr_%.lib): $(VIEWS_DIR)/woad_tpr_%.lib: $(BUILD_DIR)/stamp/views_lib_%
+	$(call run,views_lib_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+		$(VIEWS_ENV) $(OPENROAD) flow/views_lib.tcl)
 
 # every view read back by the tool that uses it: the abstract by OpenROAD,
-# abstract and GDS by KLayout, netlist, SPEF, Liberty and SDC by OpenSTA
+# abstract and GDS by KLayout, netlist, SPEF, SDC and Liberty by OpenSTA, each
+# timing view's port slacks beside the sign-off's
 VIEW_FILES := $(VIEWS_DIR)/woad_tpr.gds $(VIEWS_DIR)/woad_tpr.lef $(VIEWS_DIR)/woad_tpr.v $(VIEWS_DIR)/woad_tpr.spef \
-	$(VIEW_CORNERS:%=$(VIEWS_DIR)/woad_tpr_%.lib) $(VIEW_SDCS:%=$(VIEWS_DIR)/woad_tpr_%.sdc)
+	$(VIEW_LIBS:%=$(VIEWS_DIR)/woad_tpr_%.lib) $(VIEW_SDCS:%=$(VIEWS_DIR)/woad_tpr_%.sdc)
 
-$(VIEWS_DIR)/readback.txt: $(VIEW_FILES) flow/views_readback.tcl flow/views_readback.py
+$(VIEWS_DIR)/readback.txt: $(VIEW_FILES) $(wildcard $(SIGNOFF_TIMING)/*/*/sta.tsv) flow/views_readback.tcl flow/views_readback.py
 	$(call run,views_readback_lef,READBACK_PART=lef $(VIEWS_ENV) $(OPENROAD) flow/views_readback.tcl)
 	$(call run,views_readback_layout,$(PYTHON_EXE) flow/views_readback.py $(VIEWS_DIR))
-	$(call run,views_readback_ss,READBACK_PART=timing VIEW_CORNER=ss $(VIEWS_ENV) sta -no_init -exit flow/views_readback.tcl)
-	$(call run,views_readback_tt,READBACK_PART=timing VIEW_CORNER=tt $(VIEWS_ENV) sta -no_init -exit flow/views_readback.tcl)
-	$(call run,views_readback_ff,READBACK_PART=timing VIEW_CORNER=ff $(VIEWS_ENV) sta -no_init -exit flow/views_readback.tcl)
-	cat $(foreach part,lef layout $(VIEW_CORNERS),$(BUILD_DIR)/views_readback_$(part).log) | grep -v '^\[INFO' > $@
+	for corner in $(VIEW_CORNERS); do \
+		for part in timing $(VIEW_MODES:%=model_%); do \
+			echo "views_readback_$${part}_$$corner: log in $(BUILD_DIR)/views_readback_$${part}_$$corner.log"; \
+			modes="$(VIEW_MODES)"; test $$part = timing || modes=$${part#model_}; \
+			env READBACK_PART=$${part%%_*} READBACK_MODES="$$modes" VIEW_CORNER=$$corner SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+				$(VIEWS_ENV) sta -no_init -exit flow/views_readback.tcl > $(BUILD_DIR)/views_readback_$${part}_$$corner.log 2>&1 || \
+				{ tail -n 20 $(BUILD_DIR)/views_readback_$${part}_$$corner.log; exit 1; }; \
+		done; \
+	done
+	cat $(foreach part,lef layout $(foreach corner,$(VIEW_CORNERS),timing_$(corner) $(VIEW_MODES:%=model_%_$(corner))),$(BUILD_DIR)/views_readback_$(part).log) \
+		| grep -v '^\[INFO\|^Warning 1212\|^OpenSTA\|^License\|^This \|^under certain' > $@
+
+# the readback fails on a func SDC view at SS whose first output budget is
+# 2 ps larger than the sign-off's
+$(VIEWS_DIR)/readback_bad.txt: $(VIEWS_DIR)/readback.txt tests/cases/views/shift_budget.sh
+	tests/cases/views/shift_budget.sh $(VIEWS_DIR) $(VIEWS_WORK)/shifted
+	! env READBACK_PART=timing READBACK_MODES=func VIEW_CORNER=ss SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+		VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_WORK)/shifted VIEWS_WORK=$(VIEWS_WORK)/shifted \
+		sta -no_init -exit flow/views_readback.tcl > $(BUILD_DIR)/views_readback_shifted.log 2>&1
+	grep "^READBACK FAIL: .*port slack differs from the sign-off's by 2.00 ps" $(BUILD_DIR)/views_readback_shifted.log > $@

@@ -1,8 +1,11 @@
 # reads the views in VIEWS_DIR back as the top would. READBACK_PART lef, in
 # openroad: the abstract against the netlist's ports. READBACK_PART timing,
-# in sta: the netlist, the SPEF, the Liberty of VIEW_CORNER and the SDC of
-# each mode at that corner. Each line says what was read; a view that is
-# missing, does not parse or does not match stops the script.
+# in sta: the netlist, the SPEF and the SDC of each mode at VIEW_CORNER, with
+# each port path's slack set beside the sign-off's (SIGNOFF_TIMING, the
+# sign-off's timing folder). READBACK_PART model, in sta: each mode's Liberty
+# model at VIEW_CORNER in a netlist of its own, each port's slack set beside
+# the netlist view's. Each line says what was read; a view that is missing,
+# does not parse or does not match stops the script.
 source [file join [file dirname [info script]] settings.tcl]
 
 set views_dir $::env(VIEWS_DIR)
@@ -141,8 +144,8 @@ if {$part eq "lef"} {
     exit 0
 }
 
-if {$part ne "timing"} {
-    fail "READBACK_PART is $part, not lef or timing"
+if {$part ni {timing model}} {
+    fail "READBACK_PART is $part, not lef, timing or model"
 }
 
 # timing views of one corner
@@ -153,6 +156,15 @@ switch $corner {
     ff { set corner_libs $fast_libs }
     default { fail "VIEW_CORNER is $corner, not ss, tt or ff" }
 }
+set work_dir $::env(VIEWS_WORK)
+set modes [expr {[info exists ::env(READBACK_MODES)] ? $::env(READBACK_MODES) : {func bist shift capture}}]
+# bist mode has func's constraints but for case analysis that holds the same
+# values, so func's model serves it
+set model_of [dict create func func bist func shift shift capture capture]
+# the views' port slacks must be the sign-off's within this many ps
+set tolerance 1.0
+set results {}
+
 # the output of a script run in the caller's scope; an error stops the readback
 proc capture {script} {
     sta::redirect_string_begin
@@ -164,150 +176,375 @@ proc capture {script} {
     return $text
 }
 
-set spef $views_dir/$design.spef
-set liberty $views_dir/${design}_$corner.lib
-need_file $spef
-need_file $liberty
-foreach mode {func bist shift capture} {
-    need_file $views_dir/${design}_${mode}_$corner.sdc
+proc read_text {path} {
+    need_file $path
+    set text_in [open $path]
+    set text [read $text_in]
+    close $text_in
+    return $text
 }
 
-foreach lib $corner_libs {
-    read_liberty $lib
-}
-read_verilog $netlist
-link_design $design
-puts "netlist $netlist: [llength [get_cells *]] instances, [llength [get_ports *]] ports, linked against the $corner cell libraries"
-
-set spef_messages [capture {read_spef $spef}]
-if {[regexp {Error|not found} $spef_messages]} {
-    fail "SPEF: $spef_messages"
-}
-
-# a driver without parasitics passes only when its net has no load
-set annotation [capture {report_parasitic_annotation -report_unannotated}]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    fail "SPEF: no annotation report: $annotation"
-}
-set loaded_unannotated {}
-foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-        set nets [get_nets -quiet -of_objects $pin]
-    } elseif {[get_ports -quiet $name] ne ""} {
-        set nets [get_nets -quiet $name]
-    } else {
-        fail "SPEF: unannotated driver $name not found in the netlist"
+# a flat name of the layout as the netlist view gives it: the slashes inside
+# the instance name escaped, the last one left to part the pin
+proc netlist_pin {name} {
+    if {[dict exists $::ports $name]} {
+        return [get_ports $name]
     }
-    set loads 0
-    foreach net $nets {
-        if {$net eq "NULL"} continue
-        foreach load [get_pins -quiet -of_objects $net] {
-            if {[get_property $load direction] eq "input"} { incr loads }
+    set slash [string last / $name]
+    set instance [string range $name 0 [expr {$slash - 1}]]
+    set pin [string range $name [expr {$slash + 1}] end]
+    set found [get_pins -quiet "[string map {/ \\/} $instance]/$pin"]
+    if {$found eq ""} {
+        fail "pin $name not found in the netlist view"
+    }
+    return $found
+}
+
+# the class of a port path: inputs by their setup and hold side, outputs too
+proc port_class {side start end} {
+    set way [expr {[dict exists $::ports $start] && [dict get $::ports $start] eq "input" ? "from inputs" : "to outputs"}]
+    return "$way [expr {$side eq {max} ? {setup} : {hold}}]"
+}
+
+# compares port slacks, {key} -> {reference slack, view slack or none}, in ps;
+# prints the worst of each class side by side and the largest difference, and
+# records a miss over the tolerance, an untimed path and a negative slack
+proc compare {label reference_name pairs strict} {
+    set worst [dict create]
+    set largest 0.0
+    set largest_at ""
+    set untimed {}
+    set negative {}
+    dict for {key pair} $pairs {
+        lassign $key side start end
+        lassign $pair reference view
+        set class [port_class $side $start $end]
+        if {$view eq "none"} {
+            lappend untimed "$class $start to $end"
+            continue
         }
-        foreach port [get_ports -quiet -of_objects $net] {
-            if {[get_property $port direction] eq "output"} { incr loads }
+        if {$view < 0} {
+            lappend negative "$class $start to $end [format %.1f $view] ps"
+        }
+        set difference [expr {abs($view - $reference)}]
+        if {$difference > $largest} {
+            set largest $difference
+            set largest_at "$class $start to $end: view [format %.1f $view] ps, $reference_name [format %.1f $reference] ps"
+        }
+        if {![dict exists $worst $class] || $reference < [lindex [dict get $worst $class] 0]} {
+            dict set worst $class [list $reference $view]
         }
     }
-    if {$loads > 0} {
-        lappend loaded_unannotated $name
+    foreach class {{from inputs setup} {from inputs hold} {to outputs setup} {to outputs hold}} {
+        if {[dict exists $worst $class]} {
+            lassign [dict get $worst $class] reference view
+            puts [format "  %s, %s: %s %.1f ps, view %.1f ps" $label $class $reference_name $reference $view]
+        }
+    }
+    puts [format "  %s: %d port paths compared, largest difference %.2f ps%s" $label [dict size $pairs] $largest \
+        [expr {$largest_at eq "" ? "" : " ($largest_at)"}]]
+    if {![dict size $pairs]} {
+        lappend ::results "$label: no port path to compare"
+    }
+    if {[llength $untimed]} {
+        lappend ::results "$label: [llength $untimed] port paths not timed by the view, first [lrange $untimed 0 2]"
+    }
+    set misses {}
+    if {[llength $negative]} {
+        lappend misses "$label: [llength $negative] port paths read a negative slack, first [lrange $negative 0 2]"
+    }
+    if {$largest > $::tolerance} {
+        lappend misses "$label: port slack differs from the $reference_name's by [format %.2f $largest] ps, over $::tolerance ps ($largest_at)"
+    }
+    # a model folds the clock latency of the block's registers into its arcs
+    # at one derate, so its differences are reported, not held to the bound
+    foreach miss $misses {
+        if {$strict} {
+            lappend ::results $miss
+        } else {
+            puts "  NOTE: $miss"
+        }
     }
 }
-puts "SPEF $spef: read; $unannotated drivers without parasitics, [llength $loaded_unannotated] of them with a load"
-if {[llength $loaded_unannotated]} {
-    fail "SPEF leaves [llength $loaded_unannotated] loaded drivers unannotated, first [lrange $loaded_unannotated 0 4]"
-}
 
-# the worst slack of the paths that the arguments of find_timing_paths select
-proc worst_path_slack {args} {
+# the worst slack in ps of the paths that the arguments select, or "none";
+# the path objects stay inside the procedure, since a path kept past the
+# next link of the netlist crashes the timer when it is freed
+proc worst_slack {args} {
     set path_ends [find_timing_paths {*}$args -group_path_count 1]
     if {![llength $path_ends]} {
-        return "none"
+        return none
     }
-    return [format %.1f [sta::time_sta_ui [[lindex $path_ends 0] slack]]]
+    return [sta::time_sta_ui [[lindex $path_ends 0] slack]]
 }
 
-# each mode's SDC in turn; the netlist is read and linked again to clear the last one's
-set results {}
-foreach mode {func bist shift capture} {
-    set sdc $views_dir/${design}_${mode}_$corner.sdc
-    set sdc_in [open $sdc]
-    set sdc_text [read $sdc_in]
-    close $sdc_in
-    if {[regexp -line {^\s*source\s} $sdc_text]} {
-        fail "$sdc sources another file"
+if {$part eq "timing"} {
+    set spef $views_dir/$design.spef
+    set signoff_timing $::env(SIGNOFF_TIMING)
+    need_file $spef
+    foreach mode $modes {
+        need_file $views_dir/${design}_${mode}_$corner.sdc
     }
-    if {[regexp -line {reference_pin} $sdc_text]} {
-        fail "$sdc names a register of the layout"
+    foreach lib $corner_libs {
+        read_liberty $lib
     }
     read_verilog $netlist
     link_design $design
-    set spef_messages [capture {read_spef $spef}]
-    set sdc_messages [capture {read_sdc $sdc}]
-    if {[regexp {Warning|Error} $sdc_messages]} {
-        fail "$sdc: [string trim $sdc_messages]"
-    }
-    set setup_messages [capture {check_setup -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks}]
-    set setup_warnings [lsearch -all -inline -regexp [split $setup_messages \n] {\S}]
-    set inputs 0
-    set outputs 0
-    foreach line [split $sdc_text \n] {
-        if {[string match "set_input_delay*" $line]} { incr inputs }
-        if {[string match "set_output_delay*" $line]} { incr outputs }
-    }
-    set setup [sta::worst_slack_cmd max]
-    set hold [sta::worst_slack_cmd min]
-    set port_slacks [list \
-        [worst_path_slack -from [all_inputs] -path_delay max] [worst_path_slack -from [all_inputs] -path_delay min] \
-        [worst_path_slack -to [all_outputs] -path_delay max] [worst_path_slack -to [all_outputs] -path_delay min]]
-    puts [format "SDC %s: %d input and %d output delays; worst setup %.1f ps, hold %.1f ps; from inputs setup %s ps, hold %s ps; to outputs setup %s ps, hold %s ps" \
-        $sdc $inputs $outputs [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] {*}$port_slacks]
-    if {![llength $setup_warnings]} {
-        puts "  check_setup: clean"
-    } elseif {$mode eq "shift" && [llength $setup_warnings] == 1 && [regexp {unconstrained endpoints} $setup_warnings]} {
-        # OpenSTA passes no clock edge through a clock gate whose test enable
-        # is held at 1, so in shift it leaves the gated registers untimed
-        puts "  check_setup: [string trim [lindex $setup_warnings 0]] (registers behind clock gates whose SE is held at 1, not timed by OpenSTA in shift; not checked here)"
-    } else {
-        puts "  check_setup: [join $setup_warnings {; }]"
-        lappend results "$mode: check_setup"
-    }
-}
+    puts "netlist $netlist: [llength [get_cells *]] instances, [llength [get_ports *]] ports, linked against the $corner cell libraries"
 
-# the Liberty model: its cell, its pins against the netlist's ports, its arcs
-read_liberty $liberty
-set cell [get_lib_cells -quiet ${design}_$corner/$design]
-if {$cell eq ""} {
-    fail "$liberty has no cell $design"
-}
-set model_pins {}
-foreach pin [get_lib_pins ${design}_$corner/$design/*] {
-    lappend model_pins [get_name $pin]
-}
-set missing {}
-foreach port [dict keys $ports] {
-    if {$port ni $model_pins} { lappend missing $port }
-}
-set arcs [dict create]
-set arc_sets [$cell timing_arc_sets]
-foreach arc_set $arc_sets {
-    dict incr arcs [$arc_set role]
-}
-set arc_text {}
-dict for {role count} $arcs {
-    lappend arc_text "$count $role"
-}
-puts "Liberty $liberty: cell $design, [llength $model_pins] pins, [llength $missing] netlist ports without a pin; arc sets: [join $arc_text {, }]"
-if {[llength $missing]} {
-    lappend results "Liberty: ports without a pin: [lrange $missing 0 4]"
-}
-if {[llength $arc_sets] == 0} {
-    lappend results "Liberty: no timing arcs"
+    set spef_messages [capture {read_spef $spef}]
+    if {[regexp {Error|not found} $spef_messages]} {
+        fail "SPEF: $spef_messages"
+    }
+
+    # a driver without parasitics passes only when its net has no load
+    set annotation [capture {report_parasitic_annotation -report_unannotated}]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        fail "SPEF: no annotation report: $annotation"
+    }
+    set loaded_unannotated {}
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set nets [get_nets -quiet -of_objects $pin]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set nets [get_nets -quiet $name]
+        } else {
+            fail "SPEF: unannotated driver $name not found in the netlist"
+        }
+        set loads 0
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach load [get_pins -quiet -of_objects $net] {
+                if {[get_property $load direction] eq "input"} { incr loads }
+            }
+            foreach port [get_ports -quiet -of_objects $net] {
+                if {[get_property $port direction] eq "output"} { incr loads }
+            }
+        }
+        if {$loads > 0} {
+            lappend loaded_unannotated $name
+        }
+    }
+    puts "SPEF $spef: read; $unannotated drivers without parasitics, [llength $loaded_unannotated] of them with a load"
+    if {[llength $loaded_unannotated]} {
+        fail "SPEF leaves [llength $loaded_unannotated] loaded drivers unannotated, first [lrange $loaded_unannotated 0 4]"
+    }
+
+    foreach mode $modes {
+        set sdc $views_dir/${design}_${mode}_$corner.sdc
+        set sdc_text [read_text $sdc]
+        if {[regexp -line {^\s*source\s} $sdc_text]} {
+            fail "$sdc sources another file"
+        }
+        # the netlist is read and linked again to clear the last mode's SDC
+        read_verilog $netlist
+        link_design $design
+        set spef_messages [capture {read_spef $spef}]
+        set sdc_messages [capture {read_sdc $sdc}]
+        if {[regexp {Warning|Error} $sdc_messages]} {
+            fail "$sdc: [string trim $sdc_messages]"
+        }
+        set setup_messages [capture {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks}]
+        set setup_lines [lsearch -all -inline -regexp [split $setup_messages \n] {\S}]
+        set inputs [regexp -all -line {^set_input_delay} $sdc_text]
+        set outputs [regexp -all -line {^set_output_delay} $sdc_text]
+        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        puts [format "SDC %s: %d input and %d output delays; worst setup %.1f ps, hold %.1f ps" $sdc $inputs $outputs $setup $hold]
+        if {![llength $setup_lines]} {
+            puts "  check_setup: clean"
+        } else {
+            puts "  check_setup: [llength $setup_lines] lines, first [lrange $setup_lines 0 3]"
+            lappend results "$mode: check_setup lists [lindex $setup_lines 0]"
+        }
+        if {$setup < 0 || $hold < 0} {
+            lappend results "$mode: the SDC view reads a negative slack (setup [format %.1f $setup] ps, hold [format %.1f $hold] ps)"
+        }
+
+        # the sign-off's facts of this mode and corner: each endpoint's worst
+        # slack, in ns, and its start point; those whose path starts or ends
+        # at a port are set beside the view's slack on the same path
+        set facts $signoff_timing/$mode/[string toupper $corner]/sta.tsv
+        # the view's worst path at each endpoint, from the inputs and to the
+        # outputs, with its start point
+        set view_ends [dict create]
+        foreach side {max min} {
+            foreach option {-from -to} ends {all_inputs all_outputs} {
+                foreach path_end [find_timing_paths $option [$ends] -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+                    set end_pin [get_full_name [$path_end pin]]
+                    set start_pin [get_full_name [get_property $path_end startpoint]]
+                    set key [list $side [string map {\\ {}} $start_pin] [string map {\\ {}} $end_pin]]
+                    set slack [sta::time_sta_ui [$path_end slack]]
+                    if {![dict exists $view_ends $key] || $slack < [dict get $view_ends $key]} {
+                        dict set view_ends $key $slack
+                    }
+                }
+            }
+        }
+        unset -nocomplain path_end
+        set slack_lines 0
+        set pairs [dict create]
+        foreach line [split [read_text $facts] \n] {
+            set fields [split $line \t]
+            if {[lindex $fields 0] ne "slack"} continue
+            incr slack_lines
+            lassign $fields kind side role at_port value end start
+            if {[llength $fields] != 7 || $side ni {max min} || ![string is double -strict $value]} {
+                fail "$facts: unparsed slack line: $line"
+            }
+            if {$at_port ne "1" && !([dict exists $ports $start] && [dict get $ports $start] eq "input")} continue
+            set key [list $side $start $end]
+            set view [expr {[dict exists $view_ends $key] ? [dict get $view_ends $key] : [worst_slack -from [netlist_pin $start] -to [netlist_pin $end] -path_delay $side]}]
+            dict set pairs $key [list [expr {$value * 1000.0}] $view]
+        }
+        if {$slack_lines == 0} {
+            fail "$facts holds no slack line"
+        }
+        compare "SDC $mode $corner" sign-off $pairs 1
+
+        # each port's worst slack on the view, for the model's readback
+        set port_slacks {}
+        dict for {port direction} $ports {
+            if {$port eq "clk"} continue
+            foreach side {max min} {
+                set option [expr {$direction eq "input" ? "-from" : "-to"}]
+                set slack [worst_slack $option [get_ports $port] -path_delay $side]
+                if {$slack ne "none"} {
+                    lappend port_slacks "$side $port $slack"
+                }
+            }
+        }
+        set slacks_out [open $work_dir/port_slacks_${mode}_$corner.txt w]
+        puts $slacks_out [join $port_slacks \n]
+        close $slacks_out
+        puts "  [llength $port_slacks] port slacks written for the model's readback"
+    }
+} else {
+    foreach lib $corner_libs {
+        read_liberty $lib
+    }
+    # the model in a netlist of its own: its cell, each pin on a port of the
+    # same name (buses by their bits)
+    set wrapper $work_dir/${design}_model.v
+    set bus_direction [dict create]
+    set bus_bits [dict create]
+    dict for {port direction} $ports {
+        if {[regexp {^(.*)\[(\d+)\]$} $port -> bus bit]} {
+            dict set bus_direction $bus $direction
+            dict lappend bus_bits $bus $bit
+        } else {
+            dict set bus_direction $port $direction
+        }
+    }
+    set declarations {}
+    set connections {}
+    dict for {bus direction} $bus_direction {
+        if {[dict exists $bus_bits $bus]} {
+            set bits [lsort -integer [dict get $bus_bits $bus]]
+            lappend declarations "  $direction \[[lindex $bits end]:[lindex $bits 0]\] $bus;"
+        } else {
+            lappend declarations "  $direction $bus;"
+        }
+        lappend connections ".$bus\($bus\)"
+    }
+    set wrapper_out [open $wrapper w]
+    puts $wrapper_out "module ${design}_model ([join [dict keys $bus_direction] {, }]);"
+    puts $wrapper_out [join $declarations \n]
+    puts $wrapper_out "  $design u_block ([join $connections {, }]);"
+    puts $wrapper_out endmodule
+    close $wrapper_out
+
+    set read_models {}
+    foreach mode $modes {
+        set model [dict get $model_of $mode]
+        set liberty $views_dir/${design}_${model}_$corner.lib
+        set library ${design}_${model}_$corner
+        if {$model ni $read_models} {
+            read_liberty $liberty
+            lappend read_models $model
+        }
+        set cell [get_lib_cells -quiet $library/$design]
+        if {$cell eq ""} {
+            fail "$liberty has no cell $design"
+        }
+        set model_pins [lmap pin [get_lib_pins $library/$design/*] {get_name $pin}]
+        set missing {}
+        foreach port [dict keys $ports] {
+            if {$port ni $model_pins} {
+                lappend missing $port
+            }
+        }
+        set arcs [dict create]
+        foreach arc_set [$cell timing_arc_sets] {
+            dict incr arcs [$arc_set role]
+        }
+        set arc_text {}
+        dict for {role count} $arcs {
+            lappend arc_text "$count $role"
+        }
+        puts "Liberty $liberty ($mode): cell $design, [llength $model_pins] pins, [llength $missing] ports without a pin; arc sets: [join $arc_text {, }]"
+        if {[llength $missing]} {
+            lappend results "$liberty: ports without a pin: [lrange $missing 0 4]"
+        }
+        if {![dict size $arcs]} {
+            lappend results "$liberty: no timing arcs"
+        }
+
+        # the mode's SDC view as numbers: each port delay against the ideal
+        # clock edge, the reference register's arrival added (late for the
+        # max side, early for the min side, as the timer takes the reference
+        # pin for inputs and outputs alike); the clock, its
+        # uncertainty, drivers and loads as the view gives them. The model's
+        # arcs already carry the derates and the mode's case analysis.
+        set sdc_text [read_text $views_dir/${design}_${mode}_$corner.sdc]
+        if {![regexp -line {^# reference register rising edge ([-\d.]+) ps early, ([-\d.]+) ps late} $sdc_text -> early late]} {
+            fail "the $mode SDC view at $corner gives no reference register arrival"
+        }
+        set model_lines {}
+        foreach line [split $sdc_text \n] {
+            if {[regexp {^set_(input|output)_delay (\S+) (.* -(min|max) .*) -reference_pin \[get_pins \{[^\}]*\}\] (.*)$} $line -> direction delay options side targets]} {
+                set arrival [expr {$side eq "max" ? $late : $early}]
+                set number [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
+                lappend model_lines [format "set_%s_delay %.3f %s %s" $direction $number $options $targets]
+            } elseif {[string match set_*put_delay* $line]} {
+                fail "unparsed port delay in the $mode SDC view at $corner: $line"
+            } elseif {[regexp {^(create_clock|set_propagated_clock|set_clock_uncertainty|set_driving_cell|set_load) } $line]} {
+                lappend model_lines $line
+            }
+        }
+        set model_sdc $work_dir/${design}_model_${mode}_$corner.sdc
+        set sdc_out [open $model_sdc w]
+        puts $sdc_out [join $model_lines \n]
+        close $sdc_out
+
+        read_verilog $wrapper
+        link_design ${design}_model
+        set sdc_messages [capture {read_sdc $model_sdc}]
+        if {[regexp {Warning|Error} $sdc_messages]} {
+            fail "$model_sdc: [string trim $sdc_messages]"
+        }
+
+        # the netlist view's worst slack at each port, from the timing part
+        set pairs [dict create]
+        foreach line [split [read_text $work_dir/port_slacks_${mode}_$corner.txt] \n] {
+            if {$line eq ""} continue
+            if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+                fail "unparsed port slack: $line"
+            }
+            lassign $line side port reference
+            set option [expr {[dict get $ports $port] eq "input" ? "-from" : "-to"}]
+            set view [worst_slack $option [get_ports $port] -path_delay $side]
+            set key [expr {$option eq "-from" ? [list $side $port u_block] : [list $side u_block $port]}]
+            dict set pairs $key [list $reference $view]
+        }
+        compare "Liberty $mode $corner" "netlist view" $pairs 0
+    }
 }
 
 if {[llength $results]} {
     fail [join $results "; "]
 }
-puts "READBACK PASS: timing at $corner"
+puts "READBACK PASS: $part at $corner"

@@ -1,9 +1,12 @@
 # the SDC of one mode (VIEW_MODE) at one corner (VIEW_CORNER ss, tt or ff) on
-# the database in VIEWS_DB and the SPEF in VIEWS_DIR. The mode's constraints
-# put each port budget against the register nearest the mean clock arrival;
-# the view gives it as a number against the clock edge, the mean arrival of
-# this corner and mode added, so that it stands without the sign-off's
-# procedures and without the layout's register names.
+# the database in VIEWS_DB and the SPEF in VIEWS_WORK. The mode's constraints
+# put each port budget against the register nearest the mean clock arrival
+# (a -reference_pin). The view keeps that register: a number in its place
+# drops the early and late derates of the register's clock path and the
+# common-path credit between it and the port's register, which the sign-off
+# counts, so a view with numbers differs from the sign-off at the ports. The
+# register is named as the netlist view names it, so the view stands with
+# that netlist and without the sign-off's procedures.
 source [file join [file dirname [info script]] settings.tcl]
 
 set mode $::env(VIEW_MODE)
@@ -43,40 +46,77 @@ if {$mean_arrival <= 0.0} {
 set raw_sdc $views_dir/${design}_${mode}_$corner.raw.sdc
 write_sdc -no_timestamp $raw_sdc
 
-# input: external arrival = mean + budget; output: required = mean - budget,
-# so the delay against the ideal edge is budget - mean
+# the flat names hold slashes, which the netlist view escapes; a timer that
+# reads the netlist takes an unescaped slash as a step down the hierarchy
+proc netlist_pin_name {name} {
+    set slash [string last / $name]
+    set instance [string range $name 0 [expr {$slash - 1}]]
+    set pin [string range $name [expr {$slash + 1}] end]
+    return "[string map {/ \\/} $instance]/$pin"
+}
+
 set sdc_in [open $raw_sdc]
 set raw_lines [split [read $sdc_in] \n]
 close $sdc_in
-set view_lines [list \
-    "# $design, mode $mode, corner $corner, written by flow/views_sdc.tcl" \
-    "# port delays include the mean register clock arrival, [format %.1f $mean_arrival] ps"]
-set resolved 0
+set references [dict create]
+set port_delays 0
+set view_lines {}
 foreach line $raw_lines {
-    if {[regexp {^set_(input|output)_delay (\S+) (-clock \S+ \S+ -m(?:in|ax) -add_delay) -reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
-            $line -> direction budget options ports]} {
-        if {$direction eq "input"} {
-            set delay [expr {$budget + $mean_arrival}]
-        } else {
-            set delay [expr {$budget - $mean_arrival}]
-        }
-        set line [format "set_%s_delay %.2f %s %s" $direction $delay $options $ports]
-        incr resolved
-    }
-    if {[string match *reference_pin* $line]} {
-        error "$mode SDC: a port delay left against a register: $line"
-    }
     if {[regexp {^\s*source\s} $line]} {
         error "$mode SDC: a sourced file: $line"
     }
+    if {[regexp {^set_(input|output)_delay } $line]} {
+        incr port_delays
+        if {![regexp {^(.*-reference_pin \[get_pins \{)([^\}]*)(\}\].*)$} $line -> head reference tail]} {
+            error "$mode SDC: a port delay without its reference register: $line"
+        }
+        dict incr references $reference
+        set line "$head[netlist_pin_name $reference]$tail"
+    } elseif {[string match *reference_pin* $line]} {
+        error "$mode SDC: a reference pin outside a port delay: $line"
+    }
     lappend view_lines $line
 }
-if {$resolved == 0} {
-    error "$mode SDC: no port delay against the mean arrival"
+if {$port_delays == 0} {
+    error "$mode SDC: no port delay"
 }
+if {[dict size $references] != 1} {
+    error "$mode SDC: port delays against [dict size $references] registers, not one"
+}
+set reference [lindex [dict keys $references] 0]
+
+# the reference register's rising clock arrival, early (min) or late (max),
+# derates included, for a top that gives the budgets as numbers
+proc rising_clock_arrival {pin side} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    set arrivals {}
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {\(clock prop} [$path tag]]} {
+            lappend arrivals [$path arrival]
+        }
+    }
+    $paths finish
+    if {![llength $arrivals]} {
+        error "no propagated clock arrival at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui [tcl::mathfunc::$side {*}$arrivals]]
+}
+set reference_pin [get_pins $reference]
+set early [rising_clock_arrival $reference_pin min]
+set late [rising_clock_arrival $reference_pin max]
+
+set header [list \
+    "# $design, mode $mode, corner $corner, written by flow/views_sdc.tcl" \
+    "# port delays count from the clock arrival at [netlist_pin_name $reference]," \
+    "# the register nearest the mean register clock arrival, as the sign-off's constraints do" \
+    "# mean register clock arrival [format %.1f $mean_arrival] ps" \
+    "# reference register rising edge [format %.3f $early] ps early, [format %.3f $late] ps late"]
 
 set sdc_out [open $views_dir/${design}_${mode}_$corner.sdc w]
-puts $sdc_out [join $view_lines \n]
+puts $sdc_out [join [concat $header $view_lines] \n]
 close $sdc_out
 file delete $raw_sdc
-puts "$mode $corner: mean register clock arrival [format %.1f $mean_arrival] ps, $resolved port delays resolved"
+puts "$mode $corner: $port_delays port delays against [netlist_pin_name $reference]; mean register clock arrival [format %.1f $mean_arrival] ps"
