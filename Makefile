@@ -261,6 +261,24 @@ clean:
 
 FORCE:
 
+# further draws of the sign-off's DRC windows on the final GDS, and the
+# distinct windows that all draws, the whole sign-off's too, judged together
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+DRC_THREADS ?= 4
+
+.PHONY: drc_draws
+drc_draws: $(BUILD_DIR)/final.gds
+	for seed in $(DRC_SEEDS); do \
+		test -f build/signoff/drc_$$seed/report.json || \
+			signoff run signoff/woad_tpr.toml --only drc --seed $$seed -j $(DRC_THREADS) --out build/signoff/drc_$$seed \
+			> build/signoff/drc_$$seed.log 2>&1 || true; \
+	done; \
+	scripts/drc_windows $(BUILD_DIR)/final.gds build/signoff/full $(DRC_SEEDS:%=build/signoff/drc_%) | tee $(BUILD_DIR)/drc_windows.txt
+	# the count fails on a draw with one window twice
+	tests/cases/drc_windows/duplicate_window.sh build/signoff/drc_$(word 1,$(DRC_SEEDS)) $(BUILD_DIR)/drc_duplicate
+	! scripts/drc_windows $(BUILD_DIR)/final.gds $(BUILD_DIR)/drc_duplicate > $(BUILD_DIR)/drc_windows_bad.txt
+	grep -q "^DRC WINDOWS FAIL: .*squares hold two windows of one draw" $(BUILD_DIR)/drc_windows_bad.txt
+
 # the test that CI runs on every landing
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants,faults
 
