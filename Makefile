@@ -36,7 +36,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 	eco route_timing gds check check_final clean FORCE
 all: final check views
 
-final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route_timing.rpt $(BUILD_DIR)/congestion.png $(BUILD_DIR)/scan_order_check.txt check_final
+final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route_timing.rpt $(BUILD_DIR)/congestion.png $(BUILD_DIR)/scan_order_check.txt \
+	$(BUILD_DIR)/placement_view.png check_final
 
 synth: $(BUILD_DIR)/1_synth.v
 count: $(BUILD_DIR)/cells.rpt
@@ -214,6 +215,16 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/stamp/gds
 	$(call run,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/final.def $@)
 	$(call run,layout_image,$(PYTHON_EXE) flow/layout_image.py $@ $(BUILD_DIR)/final.png)
 
+# the final database's placement by unit, with the macros and the clock tree
+# above its leaves, to read beside final.png
+$(BUILD_DIR)/stamp/placement_view: $(BUILD_DIR)/final.odb flow/placement_view.tcl flow/placement_view.py FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/placement_view.png: $(BUILD_DIR)/stamp/placement_view
+	$(call run,placement_view,VIEW_DB=$(BUILD_DIR)/final.odb VIEW_ITEMS=$(BUILD_DIR)/placement_view.txt \
+		$(OPENROAD) flow/placement_view.tcl && \
+		$(PYTHON_EXE) flow/placement_view.py $(BUILD_DIR)/placement_view.txt $@)
+
 # routing usage of the final wires, tile by tile
 TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
@@ -291,6 +302,10 @@ ci:
 	! scripts/bist_fault -d build/bist_fault_bad tests/cases/bist_fault/bad_row.case
 	python3 flow/congestion_map.py tests/cases/congestion/good.def $(TECH_LEF) build/congestion_case.png build/congestion_case.txt
 	! python3 flow/congestion_map.py tests/cases/congestion/bad_no_nets.def $(TECH_LEF) build/congestion_bad.png build/congestion_bad.txt
+	$(PYTHON_EXE) flow/placement_view.py tests/cases/placement_view/good.txt build/placement_view_case.png
+	for case in tests/cases/placement_view/bad_*.txt; do \
+		! $(PYTHON_EXE) flow/placement_view.py $$case build/placement_view_bad.png || exit 1; \
+	done
 	signoff run signoff/woad_tpr.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 	$(MAKE) place check
 	signoff run signoff/woad_tpr.toml --early $(BUILD_DIR)/5_place.odb -j $(THREADS) --out build/signoff/early

@@ -16,7 +16,7 @@ SIGNOFF_TIMING ?= build/signoff/full/timing
 VIEWS_ENV := VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
 
 .PHONY: views views_readback
-views: $(VIEWS_DIR)/readback_bad.txt $(VIEWS_DIR)/woad_tpr.gds $(VIEWS_DIR)/woad_tpr.lef $(VIEWS_DIR)/woad_tpr.v $(VIEWS_DIR)/woad_tpr.spef \
+views: $(VIEWS_DIR)/readback_bad.txt $(VIEWS_DIR)/woad_tpr.scandef $(VIEWS_DIR)/scan_readback.txt $(VIEWS_DIR)/woad_tpr.gds $(VIEWS_DIR)/woad_tpr.lef $(VIEWS_DIR)/woad_tpr.v $(VIEWS_DIR)/woad_tpr.spef \
 	$(VIEW_LIBS:%=$(VIEWS_DIR)/woad_tpr_%.lib) $(VIEW_SDCS:%=$(VIEWS_DIR)/woad_tpr_%.sdc) \
 	$(VIEWS_DIR)/readback.txt
 
@@ -98,3 +98,33 @@ $(VIEWS_DIR)/readback_bad.txt: $(VIEWS_DIR)/readback.txt tests/cases/views/shift
 		VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_WORK)/shifted VIEWS_WORK=$(VIEWS_WORK)/shifted \
 		sta -no_init -exit flow/views_readback.tcl > $(BUILD_DIR)/views_readback_shifted.log 2>&1
 	grep "^READBACK FAIL: .*port slack differs from the sign-off's by 2.00 ps" $(BUILD_DIR)/views_readback_shifted.log > $@
+
+# the scan chains traced from the database: a scan DEF and a table. The
+# readback runs scan_flush on the same database and compares the view with
+# the netlist and simulation it leaves and with the chain report; a copy of
+# the view with two flops swapped must fail it.
+VIEWS_SCAN_FLUSH := $(VIEWS_WORK)/scan_flush
+
+$(BUILD_DIR)/stamp/views_scan: $(VIEWS_DB)/final.odb constraints/shift.sdc flow/settings.tcl flow/views_scan.tcl FORCE
+	$(call stamp,$(VIEWS_DIR))
+
+$(VIEWS_DIR)/woad_tpr.scandef: $(BUILD_DIR)/stamp/views_scan
+	@mkdir -p $(@D)
+	$(call run,views_scan,$(VIEWS_ENV) $(OPENROAD) flow/views_scan.tcl)
+
+$(VIEWS_DIR)/woad_tpr_scan_chains.txt: $(VIEWS_DIR)/woad_tpr.scandef
+	test -s $@
+
+$(VIEWS_DIR)/scan_readback.txt: $(VIEWS_DIR)/woad_tpr.scandef $(VIEWS_DIR)/woad_tpr_scan_chains.txt \
+		$(VIEWS_DB)/final.def $(VIEWS_DB)/scan_chains.txt scripts/scan_flush tb/scan_flush_tb.v \
+		flow/views_scan_readback.py tests/cases/scan_view/bad_view.py
+	@mkdir -p $(VIEWS_WORK)
+	$(call run,views_scan_flush,scripts/scan_flush -d $(VIEWS_SCAN_FLUSH) $(VIEWS_DB)/final.odb $(VIEWS_DB)/scan_chains.txt)
+	$(call run,views_scan_readback,python3 flow/views_scan_readback.py $(VIEWS_DIR) $(VIEWS_SCAN_FLUSH) \
+		$(VIEWS_DB)/scan_chains.txt $(VIEWS_DB)/final.def $(VIEWS_DB)/final.odb $(VIEWS_WORK)/scan_readback)
+	python3 tests/cases/scan_view/bad_view.py swap $(VIEWS_DIR) $(VIEWS_WORK)/scan_view_swap
+	! python3 flow/views_scan_readback.py $(VIEWS_WORK)/scan_view_swap $(VIEWS_SCAN_FLUSH) $(VIEWS_DB)/scan_chains.txt \
+		$(VIEWS_DB)/final.def $(VIEWS_DB)/final.odb $(VIEWS_WORK)/scan_readback_swap > $(VIEWS_WORK)/scan_readback_swap.txt
+	grep -q "^SCAN VIEW READBACK FAIL: chain 5: order differs from scan_flush's netlist at position 300" \
+		$(VIEWS_WORK)/scan_readback_swap.txt
+	cp $(BUILD_DIR)/views_scan_readback.log $@
