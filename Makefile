@@ -34,7 +34,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .PHONY: all final synth count floorplan pdn scan_swap global_place scan_stitch place tree scan_order cts route fill \
 	eco route_timing gds check check_final clean FORCE
-all: final check views
+all: final check signoff views
 
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route_timing.rpt $(BUILD_DIR)/congestion.png $(BUILD_DIR)/scan_order_check.txt \
 	$(BUILD_DIR)/placement_view.png check_final

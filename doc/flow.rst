@@ -290,88 +290,77 @@ Checks
 Results
 -------
 
-The run on the RTL at 16 lanes gave these figures.
+The figures are run 12's: release 1.1's rebuild of every stage from an empty build folder, in a clean clone at a new path, with the flow of commit e8cfb03 (the flow and RTL of release 1.0), at 8 threads.
 Each comes from the report named beside it in ``build/woad_tpr``.
+Run 11 (release 1.0) gave the same figures wherever both have one: the ECO's 150 hold buffers and 9 resized cells, the tree's 4,639 hold buffers, the routed slack, the clock figures, the chain lengths and the utilisation.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Run time
+     - Run time, run 12
    * - synth
-     - 69 s
-   * - count
-     - 3 s
-   * - floorplan
-     - 9 s
-   * - pdn
-     - 144 s
-   * - scan_swap
-     - 2 s
-   * - global_place
-     - 376 s
-   * - scan_stitch
-     - 2 s
-   * - place
-     - 45 s
-   * - cts (and its two clock reports)
-     - 321 s (54 s)
+     - 103 s
+   * - floorplan, pdn, scan_swap
+     - 14 s, 262 s, 3 s
+   * - global_place, scan_stitch, place
+     - 533 s, 3 s, 82 s
+   * - tree, scan_order, scan order check
+     - 227 s, 11 s, 23 s
+   * - cts (and its three clock reports)
+     - 208 s (93 s)
    * - route
-     - 3,988 s
-   * - fill
-     - 36 s
-   * - route_timing (and its two clock reports)
-     - 128 s (133 s)
-   * - gds (and the picture)
-     - 19 s (19 s)
+     - 3,816 s
+   * - eco
+     - 5,062 s
+   * - fill, gds (and the picture)
+     - 45 s, 24 s (12 s)
+   * - route_timing (and its three clock reports)
+     - 143 s (228 s)
+   * - congestion, placement picture
+     - 6 s, 20 s
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - synthesised standard-cell area
-     - 8,622.7 um2
-   * - scan chains (``scan_chains.rpt``)
-     - 16, 951 or 952 flops each (spread 0.11%), 15,231 flops, 100% on chains; 8 chains of odd parity
+     - Value, run 12
+   * - synthesis (``synth.rpt``)
+     - 64,257 cells in Yosys's count, 60,908.5 um2 with the macros
+   * - scan chains (``scan_chains.rpt``, ``scan_order.rpt``)
+     - 16, 951 or 952 flops each (spread 0.11%), 15,231 flops; chain 0 of odd parity
    * - worst setup slack after placement, slow corner, ideal clock (``place.rpt``)
-     - +11.9 ps, total negative slack 0
-   * - clock gates (``cts.rpt``)
-     - 418, all ``ICGx4_ASAP7_75t_L``; 23 with a tree of their own below them
-   * - leaf balance (``cts.rpt``)
-     - 494 controls, 390 within 12 ps of the target after 8 rounds, 601 chain buffers
-   * - hold buffers after the tree (``HB4xp67``)
-     - 6,923
+     - +3.1 ps
+   * - clock gates and leaf buffers (``tree.rpt``, ``cts.rpt``)
+     - 1,139 gates (721 clones, at most 16 flops each), 245 leaf buffers; tree cells: 2 trunk, 23 feed, 82 delay, 200 cluster delay, 288 cluster
+   * - scan order check (``scan_order_check.txt``)
+     - PASS: 161,917 input pins and 70 output ports keep their drivers; 10 scan-path buffers removed
+   * - hold buffers after the tree (``cts.rpt``)
+     - 4,639 ``HB4``
    * - slack after the tree's repair, placement parasitics (``cts.rpt``)
-     - slow: setup +7.5 ps, hold +9.4 ps; fast: setup +172.3 ps, hold +3.1 ps
-   * - clock at the slow corner, placement parasitics (``cts_clock_slow.rpt``)
-     - flop mean 489.9 ps, latest sink 539.2 ps, skew over flops, gates and macros 202.5 ps; flops spread 110.5 ps, 90.3% within 15 ps of their mean; gates 57.3 ps and macros 39.3 ps before the flop mean
-   * - clock at the fast corner, placement parasitics (``cts_clock_fast.rpt``)
-     - flop mean 316.4 ps, latest sink 359.7 ps, skew 145.0 ps; 88.4% of flops within 15 ps; gates 31.7 ps and macros 24.1 ps early
+     - slow: setup +17.8 ps, hold +17.5 ps; fast: setup +144.6 ps, hold +8.0 ps
    * - global route (``route.rpt``)
-     - 10.03% of the resources of M2 to M7 used, total overflow 0, 886,485 um of wire
+     - 10.82% of M2 to M7 used, total overflow 0; after its repair: slow setup -7.1 ps, fast hold +7.6 ps
    * - detailed route (``route.rpt``)
-     - 0 violations; 0 antenna violations (the kit has no antenna rules)
-   * - utilisation after routing (``fill.rpt``)
-     - 52.96%: 72,486 cells (10,647.0 um2), 14,554 taps (424.4 um2), 19 macros; 1,611,062 fillers
-   * - timing after routing, extracted, slow corner (``route_timing.rpt``)
-     - setup WNS +13.7 ps, TNS 0; hold WNS -16.9 ps, TNS -117.2 ps, 24 failing endpoints
-   * - timing after routing, extracted, fast corner (``route_timing.rpt``)
-     - setup WNS +210.1 ps, TNS 0; hold WNS -18.0 ps, TNS -205.3 ps, 56 failing endpoints
-   * - clock after routing, extracted, slow corner (``route_clock_slow.rpt``)
-     - flop mean 415.6 ps, latest sink 468.4 ps, skew 196.1 ps; flops spread 121.3 ps, 56.3% within 15 ps; gates 58.2 ps and macros 48.0 ps early
-   * - clock after routing, extracted, fast corner (``route_clock_fast.rpt``)
-     - flop mean 265.2 ps, latest sink 312.0 ps, skew 141.3 ps; 74.4% of flops within 15 ps; gates 32.9 ps and macros 31.4 ps early
+     - 0 violations
+   * - ECO (``eco.rpt``)
+     - 2 rounds; 150 hold buffers, 9 cells resized; slow setup -13.2 ps and fast hold -6.3 ps before it, +0.9 ps and +1.7 ps after; 0 router violations
+   * - utilisation after fill (``fill.rpt``)
+     - 53.19%: 72,937 cells (10,926.4 um2), 14,554 taps (424.4 um2), 19 macros; 1,601,802 fillers
+   * - timing, extracted, slow corner (``route_timing.rpt``)
+     - setup WNS +0.9 ps, hold WNS +13.1 ps, no failing endpoint
+   * - timing, extracted, fast corner (``route_timing.rpt``)
+     - setup WNS +184.2 ps, hold WNS +1.7 ps, no failing endpoint
+   * - clock, extracted, SS (``route_clock_slow.rpt``, 5% late derate)
+     - flop mean 346.4 ps, latest sink 363.9 ps, skew over flops, gates and macros 75.7 ps; 94.1% of flops within 15 ps of their mean
+   * - clock, extracted, TT and FF (``route_clock_typical.rpt``, ``route_clock_fast.rpt``)
+     - latest sink 293.5 ps and 255.6 ps, skew 73.6 ps and 79.6 ps
    * - GDS (``gds.log``)
-     - ``final.gds``, top cell ``woad_tpr``, 199 cells; ``fakeram7_256x256`` an empty black box
+     - ``final.gds``, top cell ``woad_tpr``, 201 cells; ``fakeram7_256x256`` an empty black box
 
-The extracted hold slack came out 26 to 30 ps below the global routes' estimate (+13.1 and +7.9 ps after the global-route repair), so the routed block misses hold at 80 endpoints by up to 18 ps.
-A run that repaired hold at global route with 30 ps more margin met 17,778 endpoints below it and had not finished its first repair pass after 18 minutes, so it was stopped; the routed block still needs a hold repair on extracted parasitics.
-The clock tree misses the architecture's bounds: insertion delay is 468 ps at the slow corner and 312 ps at the fast one against 350 ps, and the skew over flops, gates and macro pins is 196 ps and 141 ps against 80 ps.
-The flops alone spread over 121 ps at the slow corner; the balance was made on placement estimates, and the routed wires moved 34 points of the flops out of the 15 ps window.
-The macros are 48 ps before the flop mean at the slow corner and 31 ps at the fast one, as the architecture plans.
+The route stage's reports read the derated arrival; ``scripts/clock_report``, which judges the bounds of 350 ps and 80 ps, reads the arrival midway between early and late (``doc/integration.rst``, Clock).
 
-The synthesised cells by unit and kind (``cells.rpt``):
+The synthesised cells by unit and kind (``cells.rpt`` of run 12; every row was compared with it):
 
 .. list-table::
    :header-rows: 1

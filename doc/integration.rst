@@ -5,8 +5,8 @@ Woad-TPR integration notes
 These notes give what the chip needs to place, clock, feed, constrain and test it.
 The ports, packets and registers are specified in the Woad-TPR interface; the figures here come from the layout and its sign-off.
 
-Release 1.0 is run 11's final database (commit adf812d): ``make signoff`` from a clean clone gave SIGNOFF PASS, with the views built from the same database.
-Every figure below is run 11's unless it names another run.
+Release 1.1 is run 12's final database: every stage rebuilt from an empty build folder with the flow and RTL of release 1.0 (commit adf812d), signed off with the constraints of commit 593f3c6 (``make signoff`` at commit 7999f74: SIGNOFF PASS), with the views built from the same database.
+Run 12 repeats run 11 (release 1.0) in every flow figure that both have, so a figure named run 11 below holds for run 12 too.
 
 Views
 -----
@@ -32,29 +32,41 @@ Views
    * - ``woad_tpr.spef``
      - extracted parasitics for every corner, since the kit has one set of extraction rules; the name map escapes the slashes of the flat names (``u_bank0\/u_llr0\/...``), as the netlist does
      - ``flow/views_spef.tcl``
-   * - ``woad_tpr_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing model of func mode at each corner, one corner a session
+   * - ``woad_tpr_MODE_CORNER.lib``
+     - timing model of func, shift and capture at SS, TT and FF, one mode and corner a session; bist mode has func's constraints but for case analysis of the same values, so ``woad_tpr_func_CORNER.lib`` serves it
      - ``flow/views_lib.tcl``
    * - ``woad_tpr_MODE_CORNER.sdc``
-     - constraints of func, bist, shift and capture at SS, TT and FF, with the port delays as numbers
+     - constraints of func, bist, shift and capture at SS, TT and FF, each port budget against the sign-off's reference register
      - ``flow/views_sdc.tcl``
+   * - ``woad_tpr.scandef``, ``woad_tpr_scan_chains.txt``
+     - scan chains: a DEF ``SCANCHAINS`` section, and a table of ports, lengths, shift values and parities (Scan chain view, below)
+     - ``flow/views_scan.tcl``
    * - ``readback.txt``
-     - what each tool read back from the views
+     - what each tool read back from the views, and each timing view's port slacks beside the sign-off's
      - ``flow/views_readback.tcl`` and ``flow/views_readback.py``
+   * - ``scan_readback.txt``
+     - the scan chain view compared with the scan flush and the chain report
+     - ``flow/views_scan_readback.py``
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``, which covers each used layer with one obstruction over the whole block, pins included.
 ``flow/views_lef.tcl`` then cuts each pin's shape out of its layer's obstruction, grown by the layer's least spacing and run out to the die edge that the pin touches.
 The top therefore routes to every pin along its own layer from outside the block and crosses the block on no layer from M1 to M9.
 
-The sign-off's constraints put each port budget against the register whose clock arrival is nearest the mean of all registers (``at_mean_arrival`` of the sign-off's SDC procedures).
-The SDC views give it as a number instead: each input delay is the budget plus the mean register clock arrival of that mode and corner, and each output delay the budget minus it.
-They source no file and name only ports, clocks and library cells, so each is one view per mode and corner.
+The sign-off's constraints put each port budget against the register whose clock arrival is nearest the mean of all registers (``at_mean_arrival`` of the sign-off's SDC procedures), as a ``-reference_pin``.
+The SDC views keep that register, named as the netlist view names it (``u_bank0\/u_llr1\/...``), so that they time the block as the sign-off does; they source no file.
+Each view's header gives the mean register clock arrival and the reference register's early and late arrival at that mode and corner, for a top that gives the budgets as numbers.
+The timer takes the reference register's late arrival for the max side of a port delay and its early arrival for the min side, inputs and outputs alike.
+Release 1.0's views gave each budget as one number, the mean arrival without derates, for both sides; that is why they differed from the sign-off at the ports.
 
 The views are read back by the tools of the top:
 
 * OpenROAD reads the abstract and checks that every port of the netlist has a pin on a die edge and that no obstruction of the pin's layer comes within the layer's spacing of it.
 * KLayout reads the abstract and the GDS: one top cell ``woad_tpr``, the GDS's extent equal to the abstract's outline, a label for every port, and no empty cell but the macros.
-* OpenSTA links the netlist against each corner's cell libraries, reads the SPEF (every driver annotated), reads each mode's SDC without a warning, runs ``check_setup`` and gives the worst setup and hold slack; it then reads the corner's Liberty model and checks its pins against the netlist's ports.
+* OpenSTA links the netlist against each corner's cell libraries, reads the SPEF (every driver annotated), reads each mode's SDC without a warning and runs ``check_setup``, which must list no unconstrained endpoint.
+  For every endpoint whose worst path in the sign-off's timing facts (``build/signoff/full/timing/MODE/CORNER/sta.tsv``) starts at an input or ends at an output, it times the same path on the views and sets the two slacks side by side; a difference over 1 ps, an untimed path or a negative slack fails the readback.
+  A func view at SS with one output budget 2 ps off must fail it (``tests/cases/views/shift_budget.sh``, run by ``make views``).
+* OpenSTA reads each mode's Liberty model into a netlist of its own, one mode a session, with the budgets as numbers against the reference register's arrival, and sets each port's slack beside the netlist view's.
+  Those differences are printed as notes and not held to the 1 ps bound (Liberty models, below).
 
 Outline and pins
 ----------------
@@ -97,7 +109,7 @@ It enters on the west edge at mid-height, beside ``rst_n``.
 The read channel and the buffer manager are balanced to the block's insertion delay, so the top must know it at each corner.
 
 The table gives the insertion delay (the latest clock pin), the skew over every flop, clock-gate and macro clock pin, and the mean arrival at the flops, from ``scripts/clock_report`` on the extracted routed database (arrival midway between early and late).
-The figures are run 11's final database (``make signoff``, commit adf812d).
+The figures are run 11's final database (``make signoff``, commit adf812d) and run 12's, which are the same to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -111,17 +123,17 @@ The figures are run 11's final database (``make signoff``, commit adf812d).
      - 338.6
      - 68.4
      - 321.9
-     - run 11
+     - runs 11 and 12
    * - TT
      - 272.4
      - 66.5
      - 253.2
-     - run 11
+     - runs 11 and 12
    * - FF
      - 237.7
      - 72.7
      - 214.1
-     - run 11
+     - runs 11 and 12
 
 The bounds are 350 ps of insertion and 80 ps of skew at every corner; run 11 meets both (run 7 read 437.6 ps and 182.4 ps at SS).
 With the 5% late derate of the constraints, the latest clock pin reads 363.9 ps at SS (``route_clock_slow.rpt``); the bound is judged on the underated arrival.
@@ -150,37 +162,34 @@ The least delay is 0 for every port.
      - 470
 
 The constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output, a clock uncertainty of 28 ps for setup and 8 ps for hold, derates of 0.95 and 1.05 on cells and nets, and 0.90 and 1.10 on the macros.
-The sign-off measured the port registers' clock arrival within 23.0 ps of the mean at SS, 28.5 ps at TT and 34.6 ps at FF, against 47.15 ps (run 11).
+The sign-off measured the port registers' clock arrival within 23.0 ps of the mean at SS, 28.5 ps at TT and 34.6 ps at FF, against 47.15 ps (runs 11 and 12).
 
-The SDC views resolve the mean arrival to these numbers (``flow/views_sdc.tcl`` on run 11's final database):
+The mean register clock arrival, and the reference register's early and late arrival, of each SDC view (``flow/views_sdc.tcl``, run 12); func, bist, shift and capture give the same:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - func
+   * - Corner
+     - Mean register arrival (ps)
+     - Reference register, early (ps)
+     - Reference register, late (ps)
+   * - SS
      - 321.9
+     - 298.3
+     - 345.4
+   * - TT
      - 253.2
+     - 235.2
+     - 271.2
+   * - FF
      - 214.1
-   * - bist
-     - 321.9
-     - 253.2
-     - 214.1
-   * - shift
-     - 318.8
-     - 247.5
-     - 206.7
-   * - capture
-     - 321.9
-     - 253.2
-     - 214.1
+     - 198.2
+     - 229.9
 
-In shift mode the clock gates' test enable is held at 1, and the timer then passes no clock through them, so the mean counts only the ungated registers.
+In shift, release 1.0's views read 318.8, 247.5 and 206.7 ps: its constraints held the clock gates' test enable at 1, so the timer with the kit's Liberty passed no clock through the gates and the mean counted only the ungated registers.
+Release 1.1's shift constraints hold the scan flops' ``SE`` pins instead (``doc/constraints.rst``, Case analysis), and the mean counts every register.
 
-The views' port slacks in func mode (``readback.txt``, run 11):
+The SDC views' port slacks in func mode, each the sign-off's on the same path (``readback.txt``, run 12; bist, shift and capture have the same hold figures):
 
 .. list-table::
    :header-rows: 1
@@ -192,28 +201,70 @@ The views' port slacks in func mode (``readback.txt``, run 11):
      - hold to outputs (ps)
      - worst setup / hold over all paths (ps)
    * - SS
-     - 115.5
-     - 37.1
-     - 30.5
-     - 52.3
-     - 0.9 / 21.6
+     - 92.0
+     - 13.6
+     - 54.0
+     - 75.8
+     - 0.9 / 13.6
    * - TT
-     - 209.3
-     - 30.0
-     - 116.4
-     - 18.3
-     - 116.4 / 11.6
+     - 191.3
+     - 12.0
+     - 134.3
+     - 36.3
+     - 134.3 / 11.6
    * - FF
-     - 255.3
-     - 22.0
-     - 169.1
-     - -3.0
-     - 169.1 / -3.0
+     - 239.5
+     - 6.2
+     - 185.0
+     - 12.8
+     - 185.0 / 1.7
 
-The FF views read -3.0 ps of hold to an output in func, bist and capture.
-Sign-off times the same budgets against the register whose clock arrival is nearest the mean and reads at least +1.7 ps of hold on every path at FF, outputs included.
-In run 7 the views were 17.5 to 28.8 ps more pessimistic than the sign-off at the outputs and 17.6 to 21.1 ps less pessimistic at the inputs; the cause was not analysed.
-Until it is, the top must take neither the views' input slack nor their output hold as the block's: the sign-off's figures are the block's.
+The readback compared 668 to 671 port paths a corner in func, bist and capture and 2,946 to 2,949 in shift with the sign-off's timing facts; the largest difference was 0.00 ps in every mode and corner.
+Release 1.0's views read -3.0 ps of hold to an output at FF: they gave each budget as the mean arrival without derates, for both sides, where the timer takes the reference register's early arrival for the min side and its late arrival for the max side.
+
+Liberty models
+--------------
+
+The Liberty views (``write_timing_model``) were timed in a netlist of their own with the same budgets as numbers against the reference register's arrival (late for the max side, early for the min side), and set beside the netlist view's port slacks (run 12, worst of each class):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - setup from inputs, netlist / model (ps)
+     - hold from inputs
+     - setup to outputs
+     - hold to outputs
+   * - func SS
+     - 92.0 / 122.0
+     - 13.6 / 34.0
+     - 54.0 / 94.2
+     - 75.8 / 111.5
+   * - func TT
+     - 191.3 / 213.3
+     - 12.0 / 28.3
+     - 134.3 / 165.3
+     - 36.3 / 61.0
+   * - func FF
+     - 239.5 / 257.5
+     - 6.2 / 21.6
+     - 185.0 / 210.5
+     - 12.8 / 31.9
+   * - shift SS
+     - 8,181.4 / 8,257.2
+     - 13.6 / 34.0
+     - 9,111.0 / 9,151.2
+     - 75.8 / 111.5
+
+The models read 15 to 76 ps more slack than the netlist view in every class, hold included, so they do not reproduce the sign-off; the readback prints each difference as a note and does not hold the models to the 1 ps bound.
+What was found of the cause:
+
+* The model holds one table an arc, for early and late alike. On one output at SS without derates (``rc_out_valid``, routed database of run 12 before the ECO), the model's clock-to-output arc was 22 ps longer than the netlist's early path, about the spread of the clock latency (12.5 ps) and of the flop's clock-to-output (8.8 ps) between the early and the late analysis; the model's hold to that output was optimistic by that much.
+* With the derates removed from the constraints of both, the inputs' differences fell from 34 ps to at most 1.2 ps; the outputs' stayed at 5 to 22 ps.
+* The reference pin earns no common-path credit in the sign-off (the ``clock reconvergence pessimism`` line of every port path reads 0), so that is not the cause.
+
+Until this is closed, the top must time the block's ports with the netlist, SPEF and SDC views, and take the Liberty models for early floorplanning only.
+The shift model gives ``tst_scan_en`` setup and hold arcs (to the clock gates' ``SE`` pins), and every model gives ``tst_scan_in`` and ``tst_scan_out`` arcs; ``tst_mode`` is held by case analysis in every mode and has no arc.
 
 Reset
 -----
@@ -250,7 +301,7 @@ Modes
      - 10 ns
      - 1
      - 1
-     - both test pins high, ``clk`` slowed to 100 MHz
+     - both test pins high, ``clk`` slowed to 100 MHz; the constraints hold the scan flops' ``SE`` pins at 1 and time ``tst_scan_en`` into the clock gates
    * - capture
      - 10 ns
      - 1
@@ -284,7 +335,59 @@ The chains are stitched by location after placement; the chain report ``scan_cha
      - run 11
 
 The 15,231 scan flops spread over the chains within 0.11%.
-``scripts/scan_flush`` shifted a pattern through all 16 chains of run 11's final database in shift mode at 10 ns and passed (runs 7 and 10 too).
+``scripts/scan_flush`` shifted a pattern through all 16 chains of runs 11 and 12's final databases in shift mode at 10 ns and passed (runs 7 and 10 too).
+
+Scan chain view
+---------------
+
+``make views`` writes the chains of the final database as two views, both by ``flow/views_scan.tcl``:
+
+* ``woad_tpr.scandef``: a DEF ``SCANCHAINS`` section with one chain for each ``tst_scan_in[i]``, named ``chain0`` to ``chain15``, each in a partition of its own so that no flop moves between chains.
+  Each chain runs from ``START PIN tst_scan_in[i]`` to ``STOP PIN tst_scan_out[i]`` and lists every flop in one ``ORDERED`` segment, from the scan input, as ``name ( IN SI ) ( OUT QN )``.
+  The names are those of the layout's DEF.
+* ``woad_tpr_scan_chains.txt``: for each chain, its scan-in and scan-out ports, its length, the shift values of ``tst_scan_en`` and ``tst_mode``, the buffers and inverters on its path, and its parity at the scan output; then each flop with its position and its parity at SI.
+
+Each chain is traced from the database's connectivity, not from the chain report: from ``tst_scan_in[i]`` through SI and QN of each flop, and through any cell that the Liberty gives as a buffer or an inverter, to ``tst_scan_out[i]``.
+A fork, a loop, a flop off the chains or a path through any other cell stops the script.
+The parity counts the inversions of the scan-in bit from the port: one for each QN and one for each inverter.
+A flop's parity is taken at its SI, so on a path without inverters flop j holds the bit inverted j times.
+``tst_scan_en`` is traced through buffers and inverters to the SE pin of every scan flop and every clock gate; its shift value is the one that puts 1 on all of them.
+``tst_mode`` takes the value that the shift mode's constraints set.
+The scan DEF names only the flops; the buffers on the chain paths (port buffers, repair and hold buffers) are counted in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Length (flops)
+     - Parity at the scan output
+     - Buffers on the path
+     - Source
+   * - 0
+     - 951
+     - odd
+     - 103
+     - run 12
+   * - 1 to 15
+     - 952
+     - even
+     - 21 to 68
+     - run 12
+
+No chain has an inverter.
+In shift, ``tst_scan_en`` at 1 reaches SE at 1 on all 15,231 scan flops and opens all 1,139 clock gates; ``tst_mode`` is 1.
+
+``flow/views_scan_readback.py`` reads the view back into ``scan_readback.txt``:
+
+* OpenROAD reads the layout's DEF with the view's ``SCANCHAINS`` added and writes it again; the chains it writes are the view's.
+* Every flop of the scan DEF is an ``SDFH`` component of the layout's DEF, and the DEF has no other ``SDFH``.
+* ``scripts/scan_flush`` runs on the same database.
+  The netlist it writes, traced again, gives the same order and parities; its flop list gives the same flops; and its simulation measures the same length and parity at every scan output.
+* The chain report ``scan_chains.txt`` gives the same order, lengths and parities.
+
+The scan flush checks only the length and parity of each chain, so the order is checked only against the traced netlist and the chain report; the view's trace and the readback's netlist trace follow the same method, written twice.
+A copy of the view with flops 300 and 301 of chain 5 swapped, written by ``tests/cases/scan_view/bad_view.py``, fails the readback at position 300 of chain 5, and ``make views`` requires that failure.
+OpenROAD's DEF reader stops on a chain without a partition, so the view gives each chain one.
 
 Memory BIST
 -----------
@@ -308,22 +411,22 @@ BIST_FAIL and BIST_RESULT0 to BIST_RESULT3 give each macro's fail bit and first 
      - 7,692
      - 7,691
      - all 19 clear
-     - sign-off ``bench``, run 11
+     - sign-off ``bench``, runs 11 and 12
    * - final routed, scan-inserted netlist, run ``test=bist``, from three random starts and all ones
      - 7,692
      - 7,691
      - all 19 clear
-     - sign-off ``gatesim``, run 11
+     - sign-off ``gatesim``, runs 11 and 12
    * - final netlist, ``scripts/bist_fault`` with ``clean.case``
      - 7,692
      - 7,691
      - all 19 clear
-     - own script, run 11
+     - own script, runs 11 and 12
    * - final netlist, ``scripts/bist_fault`` with one stuck cell planted in macro 9 (row 0x5a) or macro 18 (row 0xff)
      - 7,692
      - 7,691
      - the planted macro alone, at the planted row
-     - own script, run 11
+     - own script, runs 11 and 12
 
 The bound is 12,000 cycles.
 The bench reads BIST_FAIL and all four result registers after each run and requires them to be zero; it counts from the first cycle with ``tst_bist_start`` high, or from the last beat of the packet, to the first cycle with ``tst_bist_done`` high.
@@ -345,10 +448,10 @@ A different feed changes the figure.
      - Source
    * - power in bist mode, TT, ``test=bist`` activity
      - 137.1 mW, 95.5 mW of it in the 19 macros; 2.6 mW of leakage
-     - sign-off ``power``, run 11
+     - sign-off ``power``, runs 11 and 12
    * - static IR drop, bist mode
      - 0.887% on VDD (6.21 mV), 0.914% on VSS (6.40 mV), against 2%; worst at ``clkfeed_1_0_south_1``
-     - sign-off ``ir``, run 11
+     - sign-off ``ir``, runs 11 and 12
 
 Each macro is counted at 5 mW in bist mode: the macro's Liberty gives about 3 mW at 943 ps, and the sign-off adds 2 mW to each.
 The block's drop adds to the chip's own, so the 2% limit is the block's share.
@@ -367,10 +470,10 @@ These figures rest on it and are estimates:
 Open items
 ----------
 
-Run 11's sign-off (``make signoff``, commit adf812d) passes every check: SIGNOFF PASS, 29 checks passed, ``signoff/pending`` empty.
+Run 12's sign-off (``make signoff`` at commit 7999f74) passes every check: SIGNOFF PASS, 29 checks passed, ``signoff/pending`` empty.
 What the top should know:
 
 * Setup at SS is met by 0.9 ps and hold at FF by 1.7 ps.
-* The DRC judged 252 of the die's 1,260 windows; the tool samples them.
+* The Liberty models do not reproduce the sign-off at the ports (Liberty models, above); time the ports with the netlist, SPEF and SDC views.
+* The DRC of the whole sign-off judged 252 of the die's 1,260 windows; further draws are recorded in run 12's record.
 * The kit has no LVS deck: the sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.
-* The FF views read -3.0 ps of hold to an output (see Port budgets).

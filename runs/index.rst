@@ -117,6 +117,17 @@ Runs
      - 0 violations (sign-off drc on 252 of 1,260 windows), routing and lvs pass
      - 10,926.4 routed
 
+   * - 12
+     - e8cfb03 to 7999f74 (flow of adf812d)
+     - every stage rebuilt from an empty build folder in a clean clone at a new path; shift constraints hold the scan flops' SE pins (593f3c6); scan order check, placement picture, views with the sign-off's reference register, Liberty models of shift and capture, scan chain view; SIGNOFF PASS; record ``r12_release_1_1.rst``
+     - +0.9 slow (sign-off, every mode)
+     - 0
+     - +13.6 slow, +1.7 fast (sign-off, every mode)
+     - 0
+     - 0 violations (sign-off drc on 252 windows, 346 with seed 1), routing and lvs pass
+     - 10,926.4 routed
+
 Release 1.0 is run 11; its release run is recorded in ``release_1_0.rst``.
+Release 1.1 is run 12, recorded in ``r12_release_1_1.rst``.
 
 WNS and TNS are setup figures at the slow corner; runs 1 to 3 have an ideal clock.

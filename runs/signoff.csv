@@ -13,5 +13,5 @@ woad_tpr,period_ns,0.943
 woad_tpr,power_mw,137.089
 woad_tpr,setup_slack_ns,0.000913
 woad_tpr,synth_cells,64238
-woad_tpr,timed_endpoints,146888
+woad_tpr,timed_endpoints,148027
 woad_tpr,wire_length_um,805551

@@ -4,16 +4,20 @@ Woad-TPR is the track-level soft-parity recovery engine of a hard-disk drive SoC
 It takes the 4-bit LLRs of up to three failed 4-KiB sectors from the read channel and the two parity syndromes of the good sectors from the buffer manager, runs offset min-sum check updates over both parity sets, and returns extrinsic priors for the next detection pass.
 The block is `woad_tpr`, flat in ASAP7 at 943 ps, with 19 fakeram7_256x256 macros, memory BIST and 16 scan chains.
 
-![run 11's final layout](runs/r11_final.png)
+![run 12's final layout](runs/r11_final.png)
 
-Run 11's final layout (445.824 x 278.640 um; macros in three banks and the syndrome unit, the west strip of port units at the left edge).
+Run 12's final layout (445.824 x 278.640 um; macros in three banks and the syndrome unit, the west strip of port units at the left edge). Run 12 rebuilt every stage from an empty build folder, and its picture is byte for byte run 11's (`runs/r11_final.png`).
+
+![run 12's placement by unit](runs/r12_placement.png)
+
+Run 12's placement: the 19 macros by BIST number, bank and store, the standard cells by unit, and the clock tree above its leaves by its routed wires (`flow/placement_view.py`).
 
 ## Status
 
-Release 1.0 is run 11, commit adf812d: `make signoff` from a clean clone gave SIGNOFF PASS (29 checks passed, `signoff/pending` empty), and the release run `signoff run signoff/woad_tpr.toml --release` in the same clone, after `make views`, gave SIGNOFF PASS (30 checks passed, the record check's figures within their tolerance of `runs/signoff.csv`).
-The tag `v1.0` marks the commit that records the release; the flow and RTL in it are those of adf812d.
-Every figure below comes from that run unless its source names another.
-The run record is `runs/r11_signoff.rst`; the release run's record is `runs/release_1_0.rst`.
+Release 1.1 is run 12: every stage rebuilt from an empty build folder in a clean clone at a new path (flow and RTL of release 1.0, commit adf812d, unchanged), signed off with the shift constraints of commit 593f3c6.
+`make signoff` at commit 7999f74 gave SIGNOFF PASS (29 checks passed, `signoff/pending` empty) in func, bist, shift and capture; `make views` then built and read back every view; the release run `signoff run signoff/woad_tpr.toml --release` on the same database is recorded in `runs/r12_release_1_1.rst`.
+Every figure below comes from run 12 unless its source names another; run 12 repeats run 11 (release 1.0, tag `v1.0`) in every flow figure that both have.
+The run record is `runs/r12_release_1_1.rst`; release 1.0's are `runs/r11_signoff.rst` and `runs/release_1_0.rst`.
 
 ## Targets and results
 
@@ -28,32 +32,33 @@ The run record is `runs/r11_signoff.rst`; the release run's record is `runs/rele
 | utilisation | 53% | 53.19% | `scripts/utilisation` |
 | outline | 1.6:1, die at most 124,300 um2 | 445.824 x 278.640 um (124,224 um2) | sign-off goals |
 | SLVT share | at most 32% | 13.94% | `scripts/slvt_share` |
-| setup, every mode | 0 ps | +0.9 ps SS, +134.3 ps TT, +185.0 ps FF (func and bist) | sign-off slack: PASS |
-| hold, every mode | 0 ps | +13.6 ps SS, +11.6 ps TT, +1.7 ps FF | sign-off slack: PASS |
+| setup, every mode | 0 ps | +0.9 ps SS, +134.3 ps TT, +185.0 ps FF (func and bist); shift 8.18 ns, capture 9.06 ns or more | sign-off slack: PASS |
+| hold, every mode | 0 ps | +13.6 ps SS, +11.6 ps TT, +1.7 ps FF in func, bist, shift and capture; shift times all 15,231 chain links | sign-off slack: PASS |
 | data slew and capacitance | Liberty limits (320 ps) | 0 pins over; worst 299.3 ps at SS | sign-off electrical: PASS |
 | insertion delay | at most 350 ps | 338.6 ps SS, 272.4 ps TT, 237.7 ps FF | `scripts/clock_report` on the extracted final database |
 | skew | at most 80 ps | 68.4 ps SS, 66.5 ps TT, 72.7 ps FF | `scripts/clock_report` |
 | clock-pin slew at TT | at most 60 ps | 37.9 ps, 0 of 15,231 pins over; port skew at most 34.6 ps against 47.15 ps | sign-off clocks: PASS |
 | static IR drop, bist mode, 50 um bumps | at most 2% per rail | 0.887% VDD, 0.914% VSS | sign-off ir: PASS |
-| scan chains | 16, lengths within 5% | 951 to 952 flops (0.11%); all 16 flushed on the final database | `scripts/scan_flush`, `scripts/check_floorplan` |
+| scan chains | 16, lengths within 5% | 951 to 952 flops (0.11%); all 16 flushed on the final database; scan order stage keeps every functional driver | `scripts/scan_flush`, `scripts/check_floorplan`, `flow/check_scan_order.tcl` |
 | hold buffers | fewer than run 7's 7,268 | 4,639 after the tree, 150 in the ECO | `cts.rpt`, `eco.rpt` |
 | router violations, overflow | 0 | 0 and 0 | route and ECO stages |
 | routing rules | clean | 0 opens, 0 shorts, 0 violations | sign-off routing: PASS |
-| DRC | clean | 0 violations on the 252 of 1,260 windows that the tool samples | sign-off drc: PASS |
+| DRC | clean | 0 violations on the 252 of 1,260 windows that the sign-off samples; further draws in `runs/r12_release_1_1.rst` | sign-off drc: PASS; `make drc_draws` |
 | LVS | clean | 0 shorts, 0 opens; no device extracted (the kit has no LVS deck) | sign-off lvs: PASS |
 | power, bist mode | none | 137.1 mW at TT, `test=bist` activity | sign-off power: PASS |
 
 ## Hand-off views
 
-`make views` builds them from the final database into `build/woad_tpr/views`; `doc/integration.rst` describes each and gives the figures the top needs.
+`make views` builds them from the final database into `build/woad_tpr/views`, after `make signoff`, whose timing facts the readback compares with; `doc/integration.rst` describes each and gives the figures the top needs.
 
 - `woad_tpr.gds`: layout (the macros are empty cells; the kit has no layout for them).
 - `woad_tpr.lef`: abstract with every pin open to its edge.
 - `woad_tpr.v`: scan-inserted netlist without taps and fill.
 - `woad_tpr.spef`: extracted parasitics.
-- `woad_tpr_ss.lib`, `woad_tpr_tt.lib`, `woad_tpr_ff.lib`: timing models of func mode, one corner a session.
-- `woad_tpr_MODE_CORNER.sdc`: func, bist, shift and capture at SS, TT and FF, with the port delays as numbers.
-- `readback.txt`: each view read back by OpenROAD, KLayout and OpenSTA; run 11's passes at every corner.
+- `woad_tpr_MODE_CORNER.sdc`: func, bist, shift and capture at SS, TT and FF, each port budget against the sign-off's reference register; their port slacks equal the sign-off's (0.00 ps difference on every compared path, run 12).
+- `woad_tpr_MODE_CORNER.lib`: timing models of func (bist too), shift and capture at SS, TT and FF, one mode and corner a session. They differ from the sign-off at the ports (open item below).
+- `woad_tpr.scandef`, `woad_tpr_scan_chains.txt`: the 16 scan chains (DEF `SCANCHAINS`, and ports, lengths, shift values and parities).
+- `readback.txt`, `scan_readback.txt`: each view read back by OpenROAD, KLayout and OpenSTA, the timing views' port slacks beside the sign-off's, and the scan chain view against the scan flush and the chain report.
 
 The register map, BIST results order and pin order are in `doc/interface.rst`; BIST in `doc/bist.rst`.
 
@@ -63,10 +68,11 @@ The tools needed are OpenROAD, Yosys, Verilator, Icarus Verilog 13, KLayout, Ope
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test: model tests, case check, four-state reset check, BIST planted-fault cases on RTL, congestion-map cases, `signoff --only lock,design,bench,coverage,mutants,faults`, the flow through placement with the floorplan checks, and `signoff --early` on the placed database |
-| `make` | every stage to the GDS and the hand-off views: synthesis, floorplan, grid, scan swap, placement with scan stitching, clock tree, scan order, repair, routing, the routed-database ECO, fill, routed timing, GDS, congestion map, checks, views |
+| `make ci` | the test: model tests, case check, four-state reset check, BIST planted-fault cases on RTL, congestion-map and placement-picture cases, `signoff --only lock,design,bench,coverage,mutants,faults`, the flow through the scan order stage with the floorplan and scan order checks and their planted faults, and `signoff --early` on the placed database |
+| `make` | every stage to the GDS, the whole sign-off and the hand-off views: synthesis, floorplan, grid, scan swap, placement with scan stitching, clock tree, scan order and its check, repair, routing, the routed-database ECO, fill, routed timing, GDS, congestion map, placement picture, checks, views |
 | `make synth floorplan pdn scan_swap place tree scan_order cts route eco fill gds` | one stage at a time; each saves its database in `build/woad_tpr` and is redone only when its inputs' content changes |
-| `make views` | GDS, LEF with open pins, netlist, SPEF, Liberty at SS, TT and FF, SDC per mode and corner, and their readback, in `build/woad_tpr/views`; `VIEWS_DB=FOLDER` for another database |
+| `make views` | GDS, LEF with open pins, netlist, SPEF, Liberty and SDC per mode and corner, scan chain view, and their readback against `make signoff`'s timing facts, in `build/woad_tpr/views`; `VIEWS_DB=FOLDER` for another database |
+| `make drc_draws` | further draws of the sign-off's DRC windows (`DRC_SEEDS`, default 1 to 10) and the distinct windows that they and the whole sign-off judged (`scripts/drc_windows`) |
 | `scripts/bist_fault [-n NETLIST]` | BIST with a planted macro fault, on RTL or a netlist |
 | `scripts/pin_table DATABASE doc/interface.rst` | the pin tables of the interface document |
 | `make signoff` | `make final`, the four-state reset check, the scan flush, the clock report on the extracted database, and the whole `signoff run --record` |
@@ -90,21 +96,21 @@ From now on an RTL change needs a reason from a report, a review or a failing te
 
 ## What is closed and what is open
 
-Closed on run 11 (commit adf812d), by sign-off unless named:
+Closed on run 12 (release 1.1, flow of commit adf812d, constraints and scripts of commit 7999f74), by sign-off unless named:
 
 - function: equiv, rtl and gatesim on the final netlist; bench, coverage, mutants, faults, structure, crossings, design, size, goals.
-- timing: setup and hold in func, bist, shift and capture at SS, TT and FF (slack), corners, parasitics, electrical, sdc, constrained, exceptions, clocks.
-- layout: routing, drc, lvs, grid, placement, macros.
+- timing: setup and hold in func, bist, shift and capture at SS, TT and FF (slack), corners, parasitics, electrical, sdc, constrained, exceptions, clocks. Shift mode times every chain link with the kit's Liberty too (18,817 endpoints were untimed by such a reader in release 1.0's views).
+- layout: routing, drc (252 windows), lvs, grid, placement, macros.
 - static IR drop and power in bist mode.
-- the project's scripts on the final database: utilisation, SLVT share, floorplan check with the west-strip fence, scan flush of all 16 chains, four-state reset check, clock report, BIST with planted faults on the final netlist.
-- the hand-off views, read back at every corner.
+- the project's scripts on the final database: utilisation, SLVT share, floorplan check with the west-strip fence, scan order check, scan flush of all 16 chains, four-state reset check, clock report (insertion at most 338.6 ps and skew at most 72.7 ps at SS, TT and FF), BIST with planted faults on the final netlist.
+- the SDC views: their port slacks equal the sign-off's on every compared path in every mode and corner; the scan chain view read back against the scan flush and the chain report.
 
 Open or thin:
 
 - setup at SS is met by 0.9 ps and hold at FF by 1.7 ps.
-- the DRC judged 252 of the die's 1,260 windows; the others were not checked.
-- the FF SDC views read -3.0 ps of hold to an output; sign-off reads +1.7 ps or more on every path. The views' difference from the sign-off at the ports was not analysed (`doc/integration.rst`, Port budgets).
-- no check of function follows the scan order stage inside the flow; run 10's fault there surfaced only in sign-off's equiv.
+- the Liberty views do not reproduce the sign-off at the ports. At SS they read 20 to 40 ps more slack than the netlist view in every class, hold included; the model holds one table an arc and folds the clock latency of the block's registers into it (`doc/integration.rst`, Liberty models). Until that is closed, the top must time hold across the block's ports with the netlist, SPEF and SDC views.
+- the DRC: the whole sign-off judged 252 of the die's 1,260 windows; the further draws and how much of the die they cover are in `runs/r12_release_1_1.rst`.
 - the first round of the ECO routes the whole block again; a route that keeps the unchanged wires in a new session has not been tried since the extraction fault was found.
+- the stages' stamps hold absolute paths.
 
 `signoff/pending` is empty.
