@@ -182,3 +182,50 @@ Weaknesses
 * The scan chain view's trace and its readback's netlist trace follow one method, written twice; the scan flush checks only lengths and parities.
 * The clone was brought forward to later commits while the flow ran; no commit in between changed an input of a flow stage, and the stamps show it, but the stages did not all run at one commit.
 * The first round of the ECO routes the whole block again; the stages' stamps hold absolute paths.
+
+Release run
+-----------
+
+``signoff run signoff/woad_tpr.toml -j 6 --release --out build/signoff/release`` in the same clone, on the same database, started 16 minutes after the sign-off run; its record check ran after the sign-off run had written ``runs/signoff.csv``.
+The tool's own lines, in the order the checks ended:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  structure    6 of 6 items passed, 63 s
+    PASS  bench        14 of 14 items passed, 103 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 184 s
+    PASS  coverage     3 of 3 items passed, 215 s
+    PASS  gatesim      22 of 22 items passed, 708 s
+    PASS  grid         7 of 7 items passed, 968 s
+    PASS  rtl          7 of 7 items passed, 1004 s
+    PASS  mutants      2 of 2 items passed, 1274 s
+    PASS  placement    4 of 4 items passed, 1329 s
+    PASS  crossings    6 of 6 items passed, 1386 s
+    PASS  macros       7 of 7 items passed, 1932 s
+    PASS  power        3 of 3 items passed, 2291 s
+    PASS  drc          3 of 3 items passed, 2664 s
+    PASS  ir           2 of 2 items passed, 4870 s
+    PASS  lvs          7 of 7 items passed, 5080 s
+    PASS  parasitics   3 of 3 items passed, 5422 s
+    PASS  electrical   25 of 25 items passed, 5422 s
+    PASS  slack        72 of 72 items passed, 5430 s
+    PASS  corners      17 of 17 items passed, 5430 s
+    PASS  exceptions   3 of 3 items passed, 6854 s
+    PASS  clocks       20 of 20 items passed, 6857 s
+    PASS  constrained  33 of 33 items passed, 6857 s
+    PASS  sdc          38 of 38 items passed, 6858 s
+    PASS  routing      6 of 6 items passed, 7439 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 204 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS woad_tpr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``report.json`` of the run gives ``release: true``, no check left out, and the verdict PASS; the record check compared the 16 figures with ``runs/signoff.csv`` and found each within its tolerance.
+The tag ``v1.1`` marks the commit that records this run.
