@@ -17,7 +17,7 @@ Run 12's placement: the 19 macros by BIST number, bank and store, the standard c
 Release 1.1 is run 12: every stage rebuilt from an empty build folder in a clean clone at a new path (flow and RTL of release 1.0, commit adf812d, unchanged), signed off with the shift constraints of commit 593f3c6.
 `make signoff` at commit 7999f74 gave SIGNOFF PASS (29 checks passed, `signoff/pending` empty) in func, bist, shift and capture; `make views` then built and read back every view; the release run `signoff run signoff/woad_tpr.toml --release` on the same database gave SIGNOFF PASS (30 checks passed, the record check's figures within their tolerance of `runs/signoff.csv`).
 The tag `v1.1` marks the commit that records the release.
-Every figure below comes from run 12 unless its source names another; run 12 repeats run 11 (release 1.0, tag `v1.0`) in every flow figure that both have.
+Every figure below comes from run 12 unless its source names another; run 12 repeats run 11 (release 1.0, tag `v1.0` on commit e8cfb03) in every flow figure that both have.
 The run record is `runs/r12_release_1_1.rst`; release 1.0's are `runs/r11_signoff.rst` and `runs/release_1_0.rst`.
 
 ## Targets and results
