@@ -15,7 +15,8 @@ What was run
 #. ``make views`` in the same clone, beside the sign-off; its readback ran once the sign-off's timing facts were written.
 #. ``signoff run signoff/woad_tpr.toml -j 6 --release --out build/signoff/release`` in the same clone, started 16 minutes after the sign-off run, on the same database.
 #. ``scripts/bist_fault -n build/woad_tpr/final.v`` with the clean and planted cases, and with ``bad_row.case``.
-#. ``make drc_draws`` with further seeds of the sign-off's DRC, once the sign-off and the release run had ended.
+#. Further seeds of the sign-off's DRC (``signoff run ... --only drc --seed N``), beside the other runs.
+#. ``bash .ci/run`` in a clean clone of commit 7999f74 with an empty HOME: ``CI PASS make ci`` in 37 minutes (``make ci`` now builds through the tree and scan order stages for the scan order check). Later commits changed documents, the ``all`` target and ``scripts/drc_windows``, none of which ``make ci`` runs.
 
 Rebuild against run 11
 ----------------------
