@@ -32,7 +32,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # failure of what follows them
 .PRECIOUS: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_eco.odb
 
-.PHONY: all final synth count floorplan pdn scan_swap global_place scan_stitch place tree scan_order cts route fill \
+.PHONY: all final synth count floorplan pdn scan_swap global_place scan_stitch spares place tree scan_order cts route fill \
 	eco route_timing gds check check_final clean FORCE
 all: final check signoff views
 
@@ -45,6 +45,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 scan_swap: $(BUILD_DIR)/4_scan.odb
 global_place: $(BUILD_DIR)/5_1_global.odb
+spares: $(BUILD_DIR)/5_1_spares.odb
 scan_stitch: $(BUILD_DIR)/5_2_stitch.odb
 place: $(BUILD_DIR)/5_place.odb
 tree: $(BUILD_DIR)/6_1_tree.odb
@@ -122,7 +123,15 @@ $(BUILD_DIR)/stamp/global_place: $(BUILD_DIR)/4_scan.odb $(SDC_DEPS) flow/settin
 $(BUILD_DIR)/5_1_global.odb: $(BUILD_DIR)/stamp/global_place
 	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(BUILD_DIR)/stamp/scan_stitch: $(BUILD_DIR)/5_1_global.odb flow/settings.tcl flow/scan_stitch.tcl FORCE
+# spare cells for a metal-only ECO, made at the grid's points once the
+# design's cells have their global places, and kept from moving
+$(BUILD_DIR)/stamp/spares: $(BUILD_DIR)/5_1_global.odb flow/settings.tcl flow/spare_settings.tcl flow/spares.tcl flow/region_join.tcl FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/5_1_spares.odb: $(BUILD_DIR)/stamp/spares
+	$(call run,spares,$(OPENROAD) flow/spares.tcl)
+
+$(BUILD_DIR)/stamp/scan_stitch: $(BUILD_DIR)/5_1_spares.odb flow/settings.tcl flow/scan_stitch.tcl FORCE
 	$(call stamp)
 
 $(BUILD_DIR)/5_2_stitch.odb: $(BUILD_DIR)/stamp/scan_stitch

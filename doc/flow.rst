@@ -42,9 +42,13 @@ Stages
      - ``flow/global_place.tcl``
      - ``4_scan.odb``, ``constraints/flow.sdc``
      - ``5_1_global.odb``
+   * - ``spares``
+     - ``flow/spares.tcl``, ``flow/spare_settings.tcl``
+     - ``5_1_global.odb``
+     - ``5_1_spares.odb``, ``spares.rpt``
    * - ``scan_stitch``
      - ``flow/scan_stitch.tcl``
-     - ``5_1_global.odb``
+     - ``5_1_spares.odb``
      - ``5_2_stitch.odb``, ``scan_chains.txt``, ``scan_chains.rpt``
    * - ``place``
      - ``flow/place.tcl``, ``scripts/placement_image.py``
@@ -163,6 +167,7 @@ Placement is split so that the scan chains are stitched between global placement
 Each stops if the SDC names an object that does not exist or leaves an endpoint unconstrained.
 
 #. ``global_place``: timing-driven global placement at a target density of 0.60.
+#. ``spares``: the spare-cell clusters for a metal-only ECO at the points of a grid, in legal sites and ``FIRM`` (``doc/eco.rst``, Spare cells).
 #. ``scan_stitch``: the scan chains, by location (see Scan chains).
 #. ``place``: buffers on every input and output port, ``repair_design`` for slew, capacitance and long wires (the stitched scan nets among them), detailed placement, ``repair_timing -setup``, detailed placement again, then ``check_placement``.
 

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_views
-read_db $build_dir/5_1_global.odb
+read_db $build_dir/5_1_spares.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
