@@ -41,8 +41,8 @@ Modes
      - ``constraints/capture.sdc``
      - 10,000 ps
      - 1
-     - 0
-     - functional paths at the test clock, macros disabled
+     - free
+     - functional paths and scan chains at the test clock, macros disabled, ``tst_scan_en`` to the ``SE`` pins of the scan flops and the clock gates
 
 func and bist constrain the same logic, because memory BIST runs at speed through the collars' registers on the functional paths.
 They differ only in the workload that sign-off simulates for power.
@@ -125,7 +125,7 @@ They are constrained like the other test pins from the start.
 Case analysis
 -------------
 
-Case analysis on ``tst_mode``, on ``tst_scan_en`` and, in shift, on the scan flops' ``SE`` pins is the only kind of exception in the sign-off SDC.
+Case analysis on ``tst_mode``, on ``tst_scan_en`` in func and bist, and in shift on the scan flops' ``SE`` pins is the only kind of exception in the sign-off SDC.
 There is no false path, multicycle path, maximum delay or disabled arc.
 
 .. list-table::
@@ -144,8 +144,8 @@ There is no false path, multicycle path, maximum delay or disabled arc.
      - ``tst_mode`` 1; the ``SE`` pin of every scan flop (``SDFH*``) 1
      - the memories are disabled and the scan multiplexers select the chains
    * - capture
-     - ``tst_mode`` 1, ``tst_scan_en`` 0
-     - the memories are disabled and every scan multiplexer selects its data input
+     - ``tst_mode`` 1; ``tst_scan_en`` free
+     - the memories are disabled; the enable's fall after the last shift edge is timed into every ``SE`` pin
 
 In shift the enable is held at the scan flops' ``SE`` pins and not at ``tst_scan_en``.
 That port also drives the ``SE`` pin of every clock gate (``rtl/tpr_icg.v``).
@@ -154,6 +154,86 @@ With case 1 on the port, the netlist of the tree stage read with the kit's Liber
 The sign-off times with its own copy of the kit's sequential Liberty, in which that arc's condition is removed; the same database read with that copy and case 1 on the port also left none, with the same mean clock arrival (215.7 ps) as the pins' form with the kit's Liberty.
 So release 1.0's sign-off timed every chain link in shift; its hand-off views and any top that reads the kit's Liberty did not, and need the pins' form.
 In shift, ``tst_scan_en`` is therefore free and timed against its 470 ps budget into the clock gates' ``SE`` pins.
+
+In capture, ``tst_scan_en`` falls after the last shift edge and must settle at the 15,231 scan flops' ``SE`` pins before the capture edge.
+Shift holds those pins at 1, so only capture can time that path, and capture's constraints leave ``tst_scan_en`` free.
+The path from ``tst_scan_en`` to every ``SE`` pin is then timed at the 100 MHz period against the test pins' 470 ps budget; so is its path to the clock gates' ``SE`` pins, as in shift.
+With ``SE`` free, the timer keeps each clock gate's arc from ``CLK`` to ``GCLK``: capture's mean register clock arrival stays 321.9 ps at SS, and no endpoint is unconstrained (sign-off ``constrained`` and ``clocks``: PASS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - setup, scan flop ``SE`` (ps)
+     - setup, clock gate ``SE`` (ps)
+     - hold, scan flop ``SE`` (ps)
+     - hold, clock gate ``SE`` (ps)
+   * - SS
+     - 8,219.8
+     - 8,181.4
+     - 42.4
+     - 172.8
+   * - TT
+     - 8,591.6
+     - 8,574.3
+     - 22.9
+     - 110.6
+   * - FF
+     - 8,784.5
+     - 8,775.2
+     - 9.4
+     - 71.4
+
+The worst slack from ``tst_scan_en`` at each corner, run 12's final database (``signoff run --only timing``); the clock gates' figures are shift's.
+At SS the worst setup path runs through 19 buffers from ``tst_scan_en`` to ``u_bank0/u_m0_0/g_rd[5].u_icg/u_cell_clone1/SE`` and arrives at 1,992.7 ps; the worst hold is at ``u_egress/g_stage[2].g_chunk[0].data[12]$_DFF_P_/SE``.
+
+The timed endpoints of each mode at SS (the sign-off's timing facts on run 12's final database, setup side, with the capture constraints of release 1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - func, bist
+     - shift
+     - capture
+   * - scan flops' ``D``
+     - 15,231
+     - 15,212
+     - 15,212
+   * - scan flops' ``SI``
+     - 15,231
+     - 15,231
+     - 15,231
+   * - scan flops' ``SE``, from ``tst_scan_en``
+     - 0
+     - 0
+     - 15,231
+   * - clock gates' ``SE``, from ``tst_scan_en``
+     - 0
+     - 1,139
+     - 1,139
+   * - clock gates' ``ENA``
+     - 1,139
+     - 1,139
+     - 1,139
+   * - macro pins
+     - 5,054
+     - 5,035
+     - 5,035
+   * - output ports
+     - 86
+     - 86
+     - 86
+   * - total
+     - 36,741
+     - 37,842
+     - 53,073
+
+Release 1.1's capture constraints, with ``tst_scan_en`` at 0, timed 36,703 endpoints: the same less the 16,370 ``SE`` pins.
+Freeing ``tst_scan_en`` in capture changed the slack of no endpoint that was timed before.
+The ``SI`` checks are timed in every mode, so chain links are timed at 943 ps in func and bist and at 10 ns in shift and capture, in release 1.1's capture as in release 1.2's.
+``tst_scan_en`` is timed only where it is free: into the clock gates in shift, and into every ``SE`` pin in capture.
+
 ``tst_mode`` is held in every mode, and no sign-off mode times a change of it.
 
 Flow constraints

@@ -32,9 +32,9 @@ Views
    * - ``woad_tpr.spef``
      - extracted parasitics for every corner, since the kit has one set of extraction rules; the name map escapes the slashes of the flat names (``u_bank0\/u_llr0\/...``), as the netlist does
      - ``flow/views_spef.tcl``
-   * - ``woad_tpr_MODE_CORNER.lib``
-     - timing model of func, shift and capture at SS, TT and FF, one mode and corner a session; bist mode has func's constraints but for case analysis of the same values, so ``woad_tpr_func_CORNER.lib`` serves it
-     - ``flow/views_lib.tcl``
+   * - ``woad_tpr_MODE_CORNER_late.lib``, ``woad_tpr_MODE_CORNER_early.lib``
+     - timing models of func, shift and capture at SS, TT and FF: the late model for the top's max (setup) analysis, the early one for its min (hold) analysis (Liberty models, below); bist mode has func's constraints but for case analysis of the same values, so func's models serve it
+     - ``flow/views_lib.tcl``, in sta, from the netlist, SPEF and SDC views
    * - ``woad_tpr_MODE_CORNER.sdc``
      - constraints of func, bist, shift and capture at SS, TT and FF, each port budget against the sign-off's reference register
      - ``flow/views_sdc.tcl``
@@ -65,8 +65,9 @@ The views are read back by the tools of the top:
 * OpenSTA links the netlist against each corner's cell libraries, reads the SPEF (every driver annotated), reads each mode's SDC without a warning and runs ``check_setup``, which must list no unconstrained endpoint.
   For every endpoint whose worst path in the sign-off's timing facts (``build/signoff/full/timing/MODE/CORNER/sta.tsv``) starts at an input or ends at an output, it times the same path on the views and sets the two slacks side by side; a difference over 1 ps, an untimed path or a negative slack fails the readback.
   A func view at SS with one output budget 2 ps off must fail it (``tests/cases/views/shift_budget.sh``, run by ``make views``).
-* OpenSTA reads each mode's Liberty model into a netlist of its own, one mode a session, with the budgets as numbers against the reference register's arrival, and sets each port's slack beside the netlist view's.
-  Those differences are printed as notes and not held to the 1 ps bound (Liberty models, below).
+* OpenSTA reads each mode's late model with ``read_liberty -max`` and its early model with ``read_liberty -min`` into a netlist of its own, one mode a session, with the budgets as numbers against the reference register's arrival and the SDC view's clock, drivers, loads and derates, and sets each port's slack beside the netlist view's.
+  A difference over 1 ps, an untimed port or a negative slack fails the readback.
+  A func model at SS with one input's setup check 2 ps smaller must fail it (``tests/cases/views/model_arc.sh``).
 
 Outline and pins
 ----------------
@@ -219,52 +220,105 @@ The SDC views' port slacks in func mode, each the sign-off's on the same path (`
      - 12.8
      - 185.0 / 1.7
 
-The readback compared 668 to 671 port paths a corner in func, bist and capture and 2,946 to 2,949 in shift with the sign-off's timing facts; the largest difference was 0.00 ps in every mode and corner.
+The readback compared 668 to 671 port paths a corner in func and bist, 2,946 to 2,949 in shift and, with release 1.2's capture constraints, 33,408 to 33,411 in capture with the sign-off's timing facts; the largest difference was 0.00 ps in every mode and corner.
 Release 1.0's views read -3.0 ps of hold to an output at FF: they gave each budget as the mean arrival without derates, for both sides, where the timer takes the reference register's early arrival for the min side and its late arrival for the max side.
 
 Liberty models
 --------------
 
-The Liberty views (``write_timing_model``) were timed in a netlist of their own with the same budgets as numbers against the reference register's arrival (late for the max side, early for the min side), and set beside the netlist view's port slacks (run 12, worst of each class):
+Each mode and corner has two models: ``woad_tpr_MODE_CORNER_late.lib`` for the top's max (setup) analysis and ``woad_tpr_MODE_CORNER_early.lib`` for its min (hold) analysis.
+The readback reads them with ``read_liberty -max`` and ``read_liberty -min``; OpenSTA's ``define_scene`` takes the same pair as ``-liberty_max`` and ``-liberty_min`` (not tried).
+Both hold the same setup and hold checks at the inputs; the late model holds the late clock-to-output delay of each output, the early model the early one.
+
+Release 1.1's models, one a mode and corner, read 15 to 76 ps more slack than the netlist view in every class, hold included.
+OpenSTA's source of ``write_timing_model`` sets the SDC's derates aside while it measures, and writes one clock-to-output table an arc, from the late arrival, for setup and hold alike.
+With the derates removed from the constraints of both, the inputs' differences fell to at most 1.2 ps; the outputs' stayed at 5 to 22 ps.
+
+``flow/views_lib.tcl`` therefore keeps ``write_timing_model``'s pins, pin capacitances and arcs, and measures every value again on the netlist view with the mode's SDC view, derates included:
+
+* an input's setup margin: the data delay from the port to the check, less the clock delay from ``clk`` to the checking register, plus the setup time; its hold margin: the clock delay less the data delay plus the hold time; each the largest over every endpoint, for a rising and a falling input;
+* an output's clock-to-output delay, late and early, from ``clk`` to the port with the SDC view's 5 fF load.
+
+The top counts each driver's delay into the model pin's capacitance; the netlist view counts it into the port's net with its parasitics, and the two differ.
+At SS, ``tst_bist_start``'s ``BUFx4_ASAP7_75t_R`` takes 29.5 ps into its net in the netlist view (late) and 18.2 ps into its 9.28 fF pin capacitance without derates.
+The script therefore times the model as the readback does (the SDC view's clock, drivers, loads and derates), takes the top's driver delay at each input and at ``clk`` out of each arc, and shifts each clock-to-output table to the measured delay at the load where the top looks it up: the 5 fF plus the pin's own capacitance, which the top adds (4.92 fF for ``tst_scan_out[15]``).
+The measured values are written into copies of ``write_timing_model``'s model; the slope of each output table over load stays the driving cell's.
+
+The top must:
+
+* read the late model for its max analysis and the early one for its min analysis;
+* keep its own derates and set 1.0 on the block's instance, ``-cell_delay`` and ``-cell_check``, since the arcs carry the block's derates;
+* drive each input with ``BUFx4_ASAP7_75t_R`` and load each output with 5 fF, as the budgets assume; the models are measured at that driver and load.
+
+The readback's figures (run 12's final database, the sign-off's timing facts with the capture constraints of release 1.2), the largest difference from the netlist view over every port path, release 1.1's model against the late and early models; 0.00 is under 0.005 ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode and corner
-     - setup from inputs, netlist / model (ps)
-     - hold from inputs
-     - setup to outputs
-     - hold to outputs
+     - Port paths
+     - Release 1.1's model (ps)
+     - Late and early models (ps)
    * - func SS
-     - 92.0 / 122.0
-     - 13.6 / 34.0
-     - 54.0 / 94.2
-     - 75.8 / 111.5
-   * - func TT
-     - 191.3 / 213.3
-     - 12.0 / 28.3
-     - 134.3 / 165.3
-     - 36.3 / 61.0
-   * - func FF
-     - 239.5 / 257.5
-     - 6.2 / 21.6
-     - 185.0 / 210.5
-     - 12.8 / 31.9
+     - 476
+     - 51.45
+     - 0.00
+   * - bist SS
+     - 476
+     - 51.45
+     - 0.00
    * - shift SS
-     - 8,181.4 / 8,257.2
-     - 13.6 / 34.0
-     - 9,111.0 / 9,151.2
-     - 75.8 / 111.5
+     - 478
+     - 75.79
+     - 0.00
+   * - capture SS
+     - 478
+     - 51.45
+     - 0.00
+   * - func TT
+     - 476
+     - 38.68
+     - 0.00
+   * - bist TT
+     - 476
+     - 38.68
+     - 0.00
+   * - shift TT
+     - 478
+     - 52.79
+     - 0.00
+   * - capture TT
+     - 478
+     - 38.68
+     - 0.00
+   * - func FF
+     - 476
+     - 31.72
+     - 0.00
+   * - bist FF
+     - 476
+     - 31.72
+     - 0.00
+   * - shift FF
+     - 478
+     - 40.87
+     - 0.00
+   * - capture FF
+     - 478
+     - 31.72
+     - 0.00
 
-The models read 15 to 76 ps more slack than the netlist view in every class, hold included, so they do not reproduce the sign-off; the readback prints each difference as a note and does not hold the models to the 1 ps bound.
-What was found of the cause:
+The worst slack of every class (setup and hold from the inputs and to the outputs) now reads the netlist view's to 0.1 ps in every mode and corner, for example func SS: setup from inputs 92.0 ps, hold from inputs 13.6 ps, setup to outputs 54.0 ps, hold to outputs 75.8 ps (release 1.1's model: 122.0, 34.0, 94.2 and 111.5 ps).
+Capture's models count ``tst_scan_en``, whose constraints changed in release 1.2, so capture compares 478 port paths where release 1.1 compared 476.
 
-* The model holds one table an arc, for early and late alike. On one output at SS without derates (``rc_out_valid``, routed database of run 12 before the ECO), the model's clock-to-output arc was 22 ps longer than the netlist's early path, about the spread of the clock latency (12.5 ps) and of the flop's clock-to-output (8.8 ps) between the early and the late analysis; the model's hold to that output was optimistic by that much.
-* With the derates removed from the constraints of both, the inputs' differences fell from 34 ps to at most 1.2 ps; the outputs' stayed at 5 to 22 ps.
-* The reference pin earns no common-path credit in the sign-off (the ``clock reconvergence pessimism`` line of every port path reads 0), so that is not the cause.
+What remains:
 
-Until this is closed, the top must time the block's ports with the netlist, SPEF and SDC views, and take the Liberty models for early floorplanning only.
-The shift model gives ``tst_scan_en`` setup and hold arcs (to the clock gates' ``SE`` pins), and every model gives ``tst_scan_in`` and ``tst_scan_out`` arcs; ``tst_mode`` is held by case analysis in every mode and has no arc.
+* Another driver at an input changes the top's driver delay into the pin's capacitance, but not the arc, which holds the difference between ``BUFx4_ASAP7_75t_R``'s delay into the port's net and into its pin capacitance (-0.5 to +10.5 ps at SS, -0.2 to +11.4 ps at FF; over 1 ps only at ``tst_bist_start``, ``tst_scan_in[2]``, ``tst_scan_in[4]``, ``tst_scan_in[15]`` and ``bm_tdata[32]`` to ``bm_tdata[36]``, func models).
+* Another load at an output moves along the table's slope, which is the driving cell's without derates and without the parasitics of the block's net.
+* The checks are scalars: the input's slew at the pin, which moves the block's first delays, is taken at the documented driver's.
+* The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` are ``write_timing_model``'s, without derates; the readback compares port slacks only.
+
+The shift and capture models give ``tst_scan_en`` a setup and a hold check, the worst of its paths (shift: to the clock gates' ``SE`` pins; capture: to the ``SE`` pins of the scan flops and of the clock gates), and every model gives ``tst_scan_in`` and ``tst_scan_out`` arcs; ``tst_mode`` is held by case analysis in every mode and has no arc.
 
 Reset
 -----
@@ -306,7 +360,7 @@ Modes
      - 10 ns
      - 1
      - 0
-     - ``tst_mode`` high and ``tst_scan_en`` low for the capture cycles
+     - ``tst_mode`` high and ``tst_scan_en`` low for the capture cycles; the constraints leave ``tst_scan_en`` free and time its fall after the last shift edge into every ``SE`` pin
 
 func and bist differ only in what the engine does; their constraints are the same.
 ``tst_mode`` holds every macro's chip enable low, so shift and capture cycles reach no macro.
@@ -474,6 +528,6 @@ Run 12's sign-off (``make signoff`` at commit 7999f74) passes every check: SIGNO
 What the top should know:
 
 * Setup at SS is met by 0.9 ps and hold at FF by 1.7 ps.
-* The Liberty models do not reproduce the sign-off at the ports (Liberty models, above); time the ports with the netlist, SPEF and SDC views.
+* The late and early Liberty models reproduce the netlist view's port slacks at the budgets' driver and load; with another driver or load, time the ports with the netlist, SPEF and SDC views (Liberty models, above).
 * The DRC of the whole sign-off judged 252 of the die's 1,260 windows; further draws are recorded in run 12's record.
 * The kit has no LVS deck: the sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.

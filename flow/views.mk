@@ -8,16 +8,17 @@ VIEW_MODES := func bist shift capture
 VIEW_CORNERS := ss tt ff
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 # bist mode has func's constraints but for case analysis of the same values,
-# so func's model serves it
+# so func's models serve it; each mode and corner has a late and an early model
 VIEW_LIB_MODES := func shift capture
 VIEW_LIBS := $(foreach mode,$(VIEW_LIB_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_LIB_FILES := $(foreach lib,$(VIEW_LIBS),$(VIEWS_DIR)/woad_tpr_$(lib)_late.lib $(VIEWS_DIR)/woad_tpr_$(lib)_early.lib)
 # the sign-off's timing folder, whose port slacks the views must reproduce
 SIGNOFF_TIMING ?= build/signoff/full/timing
 VIEWS_ENV := VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
 
 .PHONY: views views_readback
-views: $(VIEWS_DIR)/readback_bad.txt $(VIEWS_DIR)/woad_tpr.scandef $(VIEWS_DIR)/scan_readback.txt $(VIEWS_DIR)/woad_tpr.gds $(VIEWS_DIR)/woad_tpr.lef $(VIEWS_DIR)/woad_tpr.v $(VIEWS_DIR)/woad_tpr.spef \
-	$(VIEW_LIBS:%=$(VIEWS_DIR)/woad_tpr_%.lib) $(VIEW_SDCS:%=$(VIEWS_DIR)/woad_tpr_%.sdc) \
+views: $(VIEWS_DIR)/readback_bad.txt $(VIEWS_DIR)/readback_model_bad.txt $(VIEWS_DIR)/woad_tpr.scandef $(VIEWS_DIR)/scan_readback.txt $(VIEWS_DIR)/woad_tpr.gds $(VIEWS_DIR)/woad_tpr.lef $(VIEWS_DIR)/woad_tpr.v $(VIEWS_DIR)/woad_tpr.spef \
+	$(VIEW_LIB_FILES) $(VIEW_SDCS:%=$(VIEWS_DIR)/woad_tpr_%.sdc) \
 	$(VIEWS_DIR)/readback.txt
 
 views_readback: $(VIEWS_DIR)/readback.txt
@@ -59,21 +60,28 @@ $(VIEW_SDCS:%=$(VIEWS_DIR)/woad_tpr_%.sdc): $(VIEWS_DIR)/woad_tpr_%.sdc: $(BUILD
 	$(call run,views_sdc_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 		$(VIEWS_ENV) $(OPENROAD) flow/views_sdc.tcl)
 
-# one timing model a mode and corner, each in a session of its own, from that
-# mode's SDC view
-$(VIEW_LIBS:%=$(BUILD_DIR)/stamp/views_lib_%): $(BUILD_DIR)/stamp/views_lib_%: $(VIEWS_DB)/final.odb \
-		$(VIEWS_WORK)/woad_tpr.spef $(VIEWS_DIR)/woad_tpr_%.sdc flow/settings.tcl flow/views_lib.tcl FORCE
+# a late and an early timing model a mode and corner, measured in sta on the
+# netlist, SPEF and SDC views (characterise), then set for the top's drivers
+# at the model's pins and written (split), each in a session of its own
+$(VIEW_LIBS:%=$(BUILD_DIR)/stamp/views_lib_%): $(BUILD_DIR)/stamp/views_lib_%: $(VIEWS_DIR)/woad_tpr.v \
+		$(VIEWS_DIR)/woad_tpr.spef $(VIEWS_DIR)/woad_tpr_%.sdc flow/settings.tcl flow/views_lib.tcl FORCE
 	$(call stamp,$(VIEWS_DIR))
 
-$(VIEW_LIBS:%=$(VIEWS_DIR)/woad_tpr_%.lib): $(VIEWS_DIR)/woad_tpr_%.lib: $(BUILD_DIR)/stamp/views_lib_%
+$(VIEW_LIBS:%=$(VIEWS_DIR)/woad_tpr_%_late.lib): $(VIEWS_DIR)/woad_tpr_%_late.lib: $(BUILD_DIR)/stamp/views_lib_%
+	@mkdir -p $(VIEWS_WORK)
 	$(call run,views_lib_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-		$(VIEWS_ENV) $(OPENROAD) flow/views_lib.tcl)
+		VIEWS_LIB_PART=characterise $(VIEWS_ENV) sta -no_init -exit -threads $(THREADS) flow/views_lib.tcl)
+	$(call run,views_lib_split_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+		VIEWS_LIB_PART=split $(VIEWS_ENV) sta -no_init -exit flow/views_lib.tcl)
+
+$(VIEW_LIBS:%=$(VIEWS_DIR)/woad_tpr_%_early.lib): $(VIEWS_DIR)/woad_tpr_%_early.lib: $(VIEWS_DIR)/woad_tpr_%_late.lib
+	test -s $@
 
 # every view read back by the tool that uses it: the abstract by OpenROAD,
 # abstract and GDS by KLayout, netlist, SPEF, SDC and Liberty by OpenSTA, each
 # timing view's port slacks beside the sign-off's
 VIEW_FILES := $(VIEWS_DIR)/woad_tpr.gds $(VIEWS_DIR)/woad_tpr.lef $(VIEWS_DIR)/woad_tpr.v $(VIEWS_DIR)/woad_tpr.spef \
-	$(VIEW_LIBS:%=$(VIEWS_DIR)/woad_tpr_%.lib) $(VIEW_SDCS:%=$(VIEWS_DIR)/woad_tpr_%.sdc)
+	$(VIEW_LIB_FILES) $(VIEW_SDCS:%=$(VIEWS_DIR)/woad_tpr_%.sdc)
 
 $(VIEWS_DIR)/readback.txt: $(VIEW_FILES) $(wildcard $(SIGNOFF_TIMING)/*/*/sta.tsv) flow/views_readback.tcl flow/views_readback.py
 	$(call run,views_readback_lef,READBACK_PART=lef $(VIEWS_ENV) $(OPENROAD) flow/views_readback.tcl)
@@ -98,6 +106,15 @@ $(VIEWS_DIR)/readback_bad.txt: $(VIEWS_DIR)/readback.txt tests/cases/views/shift
 		VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_WORK)/shifted VIEWS_WORK=$(VIEWS_WORK)/shifted \
 		sta -no_init -exit flow/views_readback.tcl > $(BUILD_DIR)/views_readback_shifted.log 2>&1
 	grep "^READBACK FAIL: .*port slack differs from the sign-off's by 2.00 ps" $(BUILD_DIR)/views_readback_shifted.log > $@
+
+# the models' readback fails on a func late model at SS whose first setup
+# check is 2 ps smaller than measured
+$(VIEWS_DIR)/readback_model_bad.txt: $(VIEWS_DIR)/readback.txt tests/cases/views/model_arc.sh
+	tests/cases/views/model_arc.sh $(VIEWS_DIR) $(VIEWS_WORK) $(VIEWS_WORK)/model_arc
+	! env READBACK_PART=model READBACK_MODES=func VIEW_CORNER=ss VIEWS_DB=$(VIEWS_DB) \
+		VIEWS_DIR=$(VIEWS_WORK)/model_arc VIEWS_WORK=$(VIEWS_WORK)/model_arc \
+		sta -no_init -exit flow/views_readback.tcl > $(BUILD_DIR)/views_readback_model_arc.log 2>&1
+	grep "^READBACK FAIL: Liberty func ss: port slack differs from the netlist view's by 2.00 ps" $(BUILD_DIR)/views_readback_model_arc.log > $@
 
 # the scan chains traced from the database: a scan DEF and a table. The
 # readback runs scan_flush on the same database and compares the view with

@@ -2,10 +2,11 @@
 # openroad: the abstract against the netlist's ports. READBACK_PART timing,
 # in sta: the netlist, the SPEF and the SDC of each mode at VIEW_CORNER, with
 # each port path's slack set beside the sign-off's (SIGNOFF_TIMING, the
-# sign-off's timing folder). READBACK_PART model, in sta: each mode's Liberty
-# model at VIEW_CORNER in a netlist of its own, each port's slack set beside
-# the netlist view's. Each line says what was read; a view that is missing,
-# does not parse or does not match stops the script.
+# sign-off's timing folder). READBACK_PART model, in sta: each mode's late
+# and early Liberty models at VIEW_CORNER in a netlist of its own, the late
+# one for the max side and the early one for the min side, each port's slack
+# set beside the netlist view's. Each line says what was read; a view that is
+# missing, does not parse or does not match stops the script.
 source [file join [file dirname [info script]] settings.tcl]
 
 set views_dir $::env(VIEWS_DIR)
@@ -159,7 +160,7 @@ switch $corner {
 set work_dir $::env(VIEWS_WORK)
 set modes [expr {[info exists ::env(READBACK_MODES)] ? $::env(READBACK_MODES) : {func bist shift capture}}]
 # bist mode has func's constraints but for case analysis that holds the same
-# values, so func's model serves it
+# values, so func's models serve it
 set model_of [dict create func func bist func shift shift capture capture]
 # the views' port slacks must be the sign-off's within this many ps
 set tolerance 1.0
@@ -209,7 +210,7 @@ proc port_class {side start end} {
 # compares port slacks, {key} -> {reference slack, view slack or none}, in ps;
 # prints the worst of each class side by side and the largest difference, and
 # records a miss over the tolerance, an untimed path and a negative slack
-proc compare {label reference_name pairs strict} {
+proc compare {label reference_name pairs} {
     set worst [dict create]
     set largest 0.0
     set largest_at ""
@@ -256,14 +257,8 @@ proc compare {label reference_name pairs strict} {
     if {$largest > $::tolerance} {
         lappend misses "$label: port slack differs from the $reference_name's by [format %.2f $largest] ps, over $::tolerance ps ($largest_at)"
     }
-    # a model folds the clock latency of the block's registers into its arcs
-    # at one derate, so its differences are reported, not held to the bound
     foreach miss $misses {
-        if {$strict} {
-            lappend ::results $miss
-        } else {
-            puts "  NOTE: $miss"
-        }
+        lappend ::results $miss
     }
 }
 
@@ -403,7 +398,7 @@ if {$part eq "timing"} {
         if {$slack_lines == 0} {
             fail "$facts holds no slack line"
         }
-        compare "SDC $mode $corner" sign-off $pairs 1
+        compare "SDC $mode $corner" sign-off $pairs
 
         # each port's worst slack on the view, for the model's readback
         set port_slacks {}
@@ -460,45 +455,50 @@ if {$part eq "timing"} {
     set read_models {}
     foreach mode $modes {
         set model [dict get $model_of $mode]
-        set liberty $views_dir/${design}_${model}_$corner.lib
-        set library ${design}_${model}_$corner
-        if {$model ni $read_models} {
-            read_liberty $liberty
-            lappend read_models $model
-        }
-        set cell [get_lib_cells -quiet $library/$design]
-        if {$cell eq ""} {
-            fail "$liberty has no cell $design"
-        }
-        set model_pins [lmap pin [get_lib_pins $library/$design/*] {get_name $pin}]
-        set missing {}
-        foreach port [dict keys $ports] {
-            if {$port ni $model_pins} {
-                lappend missing $port
+        # the late model serves the max side, the early one the min side
+        foreach name {late early} side {max min} {
+            set liberty $views_dir/${design}_${model}_${corner}_$name.lib
+            set library ${design}_${model}_${corner}_$name
+            need_file $liberty
+            if {"$model $name" ni $read_models} {
+                read_liberty -$side $liberty
+                lappend read_models "$model $name"
             }
-        }
-        set arcs [dict create]
-        foreach arc_set [$cell timing_arc_sets] {
-            dict incr arcs [$arc_set role]
-        }
-        set arc_text {}
-        dict for {role count} $arcs {
-            lappend arc_text "$count $role"
-        }
-        puts "Liberty $liberty ($mode): cell $design, [llength $model_pins] pins, [llength $missing] ports without a pin; arc sets: [join $arc_text {, }]"
-        if {[llength $missing]} {
-            lappend results "$liberty: ports without a pin: [lrange $missing 0 4]"
-        }
-        if {![dict size $arcs]} {
-            lappend results "$liberty: no timing arcs"
+            set cell [get_lib_cells -quiet $library/$design]
+            if {$cell eq ""} {
+                fail "$liberty has no cell $design"
+            }
+            set model_pins [lmap pin [get_lib_pins $library/$design/*] {get_name $pin}]
+            set missing {}
+            foreach port [dict keys $ports] {
+                if {$port ni $model_pins} {
+                    lappend missing $port
+                }
+            }
+            set arcs [dict create]
+            foreach arc_set [$cell timing_arc_sets] {
+                dict incr arcs [$arc_set role]
+            }
+            set arc_text {}
+            dict for {role count} $arcs {
+                lappend arc_text "$count $role"
+            }
+            puts "Liberty $liberty ($mode, $side side): cell $design, [llength $model_pins] pins, [llength $missing] ports without a pin; arc sets: [join $arc_text {, }]"
+            if {[llength $missing]} {
+                lappend results "$liberty: ports without a pin: [lrange $missing 0 4]"
+            }
+            if {![dict size $arcs]} {
+                lappend results "$liberty: no timing arcs"
+            }
         }
 
         # the mode's SDC view as numbers: each port delay against the ideal
         # clock edge, the reference register's arrival added (late for the
         # max side, early for the min side, as the timer takes the reference
-        # pin for inputs and outputs alike); the clock, its
-        # uncertainty, drivers and loads as the view gives them. The model's
-        # arcs already carry the derates and the mode's case analysis.
+        # pin for inputs and outputs alike); the clock, its uncertainty,
+        # drivers, loads and derates as the view gives them. The models'
+        # arcs already carry the block's derates and the mode's case
+        # analysis, so the block's instance is underated.
         set sdc_text [read_text $views_dir/${design}_${mode}_$corner.sdc]
         if {![regexp -line {^# reference register rising edge ([-\d.]+) ps early, ([-\d.]+) ps late} $sdc_text -> early late]} {
             fail "the $mode SDC view at $corner gives no reference register arrival"
@@ -511,9 +511,13 @@ if {$part eq "timing"} {
                 lappend model_lines [format "set_%s_delay %.3f %s %s" $direction $number $options $targets]
             } elseif {[string match set_*put_delay* $line]} {
                 fail "unparsed port delay in the $mode SDC view at $corner: $line"
-            } elseif {[regexp {^(create_clock|set_propagated_clock|set_clock_uncertainty|set_driving_cell|set_load) } $line]} {
+            } elseif {[regexp {^(create_clock|set_propagated_clock|set_clock_uncertainty|set_driving_cell|set_load|set_timing_derate) } $line]} {
                 lappend model_lines $line
             }
+        }
+        foreach derate_side {early late} {
+            lappend model_lines "set_timing_derate -$derate_side -cell_delay 1.0 \[get_cells u_block\]"
+            lappend model_lines "set_timing_derate -$derate_side -cell_check 1.0 \[get_cells u_block\]"
         }
         set model_sdc $work_dir/${design}_model_${mode}_$corner.sdc
         set sdc_out [open $model_sdc w]
@@ -540,7 +544,7 @@ if {$part eq "timing"} {
             set key [expr {$option eq "-from" ? [list $side $port u_block] : [list $side u_block $port]}]
             dict set pairs $key [list $reference $view]
         }
-        compare "Liberty $mode $corner" "netlist view" $pairs 0
+        compare "Liberty $mode $corner" "netlist view" $pairs
     }
 }
 
