@@ -270,11 +270,30 @@ check: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/cells.rpt $(BUILD_DIR)/scan_order_c
 	grep -q "^SCAN ORDER CHECK FAIL: 1 differences" $(BUILD_DIR)/check_bad_scan_d.txt
 	pin=$$(sed -n 's/^planted pin //p' $(BUILD_DIR)/bad_scan_d.log) && test -n "$$pin" && \
 		grep -qF "  $$pin driver " $(BUILD_DIR)/check_bad_scan_d.txt
+	scripts/check_spares $(BUILD_DIR)/5_place.odb
+	# the spare check fails when the cluster that the farthest registers lean
+	# on is removed, when two spare inputs share a tie, and when a spare is
+	# moved off its site
+	DATABASE=$(BUILD_DIR)/5_place.odb OUTPUT=$(BUILD_DIR)/bad_spare_cluster.odb \
+		$(OPENROAD) tests/cases/spares/remove_cluster.tcl > $(BUILD_DIR)/bad_spare_cluster.log 2>&1
+	! scripts/check_spares $(BUILD_DIR)/bad_spare_cluster.odb > $(BUILD_DIR)/check_bad_spare_cluster.txt 2>&1
+	grep -q "^FAIL  [0-9]* clusters, [0-9]* expected" $(BUILD_DIR)/check_bad_spare_cluster.txt
+	grep -q "^FAIL  [0-9]* registers within" $(BUILD_DIR)/check_bad_spare_cluster.txt
+	DATABASE=$(BUILD_DIR)/5_place.odb OUTPUT=$(BUILD_DIR)/bad_spare_tie.odb \
+		$(OPENROAD) tests/cases/spares/share_tie.tcl > $(BUILD_DIR)/bad_spare_tie.log 2>&1
+	! scripts/check_spares $(BUILD_DIR)/bad_spare_tie.odb > $(BUILD_DIR)/check_bad_spare_tie.txt 2>&1
+	grep -q "^FAIL  [0-9]* spare inputs each on a TIELO net of its own" $(BUILD_DIR)/check_bad_spare_tie.txt
+	grep -qF "spare_c000_nand2_1/B on net spare_c000_nand2_1_tie_A with 3 pins" $(BUILD_DIR)/check_bad_spare_tie.txt
+	DATABASE=$(BUILD_DIR)/5_place.odb OUTPUT=$(BUILD_DIR)/bad_spare_site.odb \
+		$(OPENROAD) tests/cases/spares/move_spare.tcl > $(BUILD_DIR)/bad_spare_site.log 2>&1
+	! scripts/check_spares $(BUILD_DIR)/bad_spare_site.odb > $(BUILD_DIR)/check_bad_spare_site.txt 2>&1
+	grep -q "^FAIL  [0-9]* spare cells and ties FIRM on legal sites (0 not FIRM, 1 off a site" $(BUILD_DIR)/check_bad_spare_site.txt
 
 check_final: $(BUILD_DIR)/final.odb
 	scripts/utilisation $(BUILD_DIR)/final.odb
 	scripts/slvt_share $(BUILD_DIR)/final.odb
 	scripts/check_floorplan $(BUILD_DIR)/final.odb
+	scripts/check_spares $(BUILD_DIR)/final.odb
 
 clean:
 	rm -rf build/woad_tpr

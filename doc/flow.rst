@@ -87,7 +87,7 @@ Stages
      - ``final.def``
      - ``final.gds``, ``final.png``
    * - ``check``
-     - ``scripts/utilisation``, ``scripts/slvt_share``, ``scripts/check_floorplan``
+     - ``scripts/utilisation``, ``scripts/slvt_share``, ``scripts/check_floorplan``, ``scripts/check_spares``, and the bad cases of the floorplan, scan order and spare checks
      - ``5_place.odb``
      - nothing; each fails on a miss
    * - ``check_final``
@@ -290,7 +290,9 @@ Checks
    * - ``scripts/slvt_share``
      - SLVT cells (``*_SL``) at most 32% of the standard cells, taps left out; reads a database or a netlist
    * - ``scripts/check_floorplan``
-     - an outline of 1.6:1, utilisation within 3 points of 53%, each macro's orientation and column by bank, the spines, the west strip, the hub and the syndrome macro's place, no row in a halo, the 12 blockages, no short row, each pin's edge, layer and order, ``clk`` at mid-height, signal and clock layers within M1 to M7 in ``flow/settings.tcl``, every register a scan flop whose enable comes from ``tst_scan_en`` through buffers, and the 16 scan chains traced from each ``tst_scan_in[i]`` to its ``tst_scan_out[i]`` through buffers and hold buffers, every scan flop on one of them once, lengths within 5%
+     - an outline of 1.6:1, utilisation within 3 points of 53%, each macro's orientation and column by bank, the spines, the west strip, the hub and the syndrome macro's place, no row in a halo, the 12 blockages, no short row, each pin's edge, layer and order, ``clk`` at mid-height, signal and clock layers within M1 to M7 in ``flow/settings.tcl``, every register a scan flop whose enable comes from ``tst_scan_en`` through buffers and hold buffers, and the 16 scan chains traced from each ``tst_scan_in[i]`` to its ``tst_scan_out[i]`` through buffers and hold buffers, every scan flop on one of them once, lengths within 5%
+   * - ``scripts/check_spares``
+     - the spare clusters of ``flow/spares.tcl``: their count and places against the grid, each cluster's kinds, each tied input on a tie of its own, every spare ``FIRM`` on legal sites, the west strip's spares in its group, every register within 30 um of a cluster, the spare flops scanned and on a clock leaf with only ``D`` tied, and the spares' area within 0.5% of the core; it prints the utilisation with and without the spares and the spares that an ECO took
 
 Results
 -------
