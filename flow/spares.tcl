@@ -2,8 +2,8 @@
 # placement before them is release 1.1's. Each cluster stands at a point of a
 # grid over the standard-cell columns, outside the clock trunk's band and the
 # macros' halos, in legal sites, and is kept there (FIRM). Every spare input
-# has a tie cell of its own, so that an ECO frees one input without
-# disturbing another; outputs are left open. The spare flop is a scan flop on
+# has a tie cell of its own (CELL_tie_PIN, on net CELL_tie_PIN_net), so that
+# an ECO frees one input without disturbing another; outputs are left open. The spare flop is a scan flop on
 # the clk root net with SE on tst_scan_en and SI on the swap stage's tie net,
 # so that the stitch puts it on a chain and the tree gives it a leaf; only D
 # is tied. doc/eco.rst gives the plan and its reasons.
@@ -395,7 +395,9 @@ foreach point [lsort -real -index 0 [lsort -real -index 1 $points]] {
         set x [expr {$x + [$master getWidth]}]
         foreach pin $tied {
             set tie [odb::dbInst_create $block $tie_master ${name}_tie_$pin]
-            set net [odb::dbNet_create $block ${name}_tie_$pin]
+            # the net's name differs from the tie's: a SPEF node NET:INDEX
+            # of a net named like a cell reads as a pin of that cell
+            set net [odb::dbNet_create $block ${name}_tie_${pin}_net]
             [$tie findITerm L] connect $net
             [$inst findITerm $pin] connect $net
             place_cell $tie $y $x
