@@ -194,7 +194,7 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/stamp/route
 # changed nets routed again, in a session of its own
 $(BUILD_DIR)/stamp/eco: $(BUILD_DIR)/7_route.odb $(SDC_DEPS) flow/settings.tcl flow/eco.tcl \
 		flow/slew_repair.tcl flow/region_join.tcl flow/clock_settings_trunk.tcl flow/clock_route_rules.tcl \
-		flow/eco_extract.tcl FORCE
+		flow/eco_extract.tcl flow/eco_hold.tcl FORCE
 	$(call stamp)
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/stamp/eco
@@ -283,7 +283,7 @@ check: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/cells.rpt $(BUILD_DIR)/scan_order_c
 		$(OPENROAD) tests/cases/spares/share_tie.tcl > $(BUILD_DIR)/bad_spare_tie.log 2>&1
 	! scripts/check_spares $(BUILD_DIR)/bad_spare_tie.odb > $(BUILD_DIR)/check_bad_spare_tie.txt 2>&1
 	grep -q "^FAIL  [0-9]* spare inputs each on a TIELO net of its own" $(BUILD_DIR)/check_bad_spare_tie.txt
-	grep -qF "spare_c000_nand2_1/B on net spare_c000_nand2_1_tie_A with 3 pins" $(BUILD_DIR)/check_bad_spare_tie.txt
+	grep -qF "spare_c000_nand2_1/B on net spare_c000_nand2_1_tie_A_net with 3 pins" $(BUILD_DIR)/check_bad_spare_tie.txt
 	DATABASE=$(BUILD_DIR)/5_place.odb OUTPUT=$(BUILD_DIR)/bad_spare_site.odb \
 		$(OPENROAD) tests/cases/spares/move_spare.tcl > $(BUILD_DIR)/bad_spare_site.log 2>&1
 	! scripts/check_spares $(BUILD_DIR)/bad_spare_site.odb > $(BUILD_DIR)/check_bad_spare_site.txt 2>&1
