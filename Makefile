@@ -37,6 +37,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 all: final check signoff views
 
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route_timing.rpt $(BUILD_DIR)/congestion.png $(BUILD_DIR)/scan_order_check.txt \
+	$(BUILD_DIR)/eco_clock.rpt \
 	$(BUILD_DIR)/placement_view.png check_final
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -191,14 +192,23 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/stamp/route
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
 # setup, slew and hold repair on the extracted routed database, and the
-# changed nets routed again, in a session of its own
+# changed nets routed again, in a session of its own: ECO_ROUTE=whole routes
+# the whole block again in the first round, ECO_ROUTE=incremental only the
+# changed nets with the clock nets held (doc/eco.rst, The ECO route)
+ECO_ROUTE ?= whole
+export ECO_ROUTE
+
 $(BUILD_DIR)/stamp/eco: $(BUILD_DIR)/7_route.odb $(SDC_DEPS) flow/settings.tcl flow/eco.tcl \
 		flow/slew_repair.tcl flow/region_join.tcl flow/clock_settings_trunk.tcl flow/clock_route_rules.tcl \
 		flow/eco_extract.tcl flow/eco_hold.tcl FORCE
-	$(call stamp)
+	$(call stamp,$(ECO_ROUTE))
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/stamp/eco
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+
+# the clock report after the ECO's route, on its extracted parasitics
+$(BUILD_DIR)/eco_clock.rpt: $(BUILD_DIR)/7_eco.odb scripts/clock_report
+	$(call run,eco_clock,scripts/clock_report $< $@ $(BUILD_DIR)/7_eco.spef)
 
 # filler cells, final database, DEF and netlist
 $(BUILD_DIR)/stamp/fill: $(BUILD_DIR)/7_eco.odb flow/settings.tcl flow/fill.tcl FORCE

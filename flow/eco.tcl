@@ -1,10 +1,19 @@
 # The routed-database ECO, a session of its own on 7_route.odb: setup, slew
-# and hold repair on the extracted parasitics, the new and changed cells
-# legalised among locked ones, and the block routed again on the incremental
-# global routes. A second round runs in the same session, where the router
-# keeps its routes and routes only the changed nets.
+# and hold repair on the extracted parasitics, and the new and changed cells
+# legalised among locked ones. ECO_ROUTE=whole (the default) routes the whole
+# block again in the first round and the changed nets in the second, as
+# release 1.1 did. ECO_ROUTE=incremental routes only the changed nets in
+# every round with the clock nets held, and fails if the router moved a
+# clock net; the stage reports every net that the router moved besides the
+# edited ones (doc/eco.rst, The ECO route).
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock_settings_trunk.tcl]
+source [file join [file dirname [info script]] eco_hold.tcl]
+
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "whole"}]
+if {$eco_route ni {incremental whole}} {
+    error "ECO_ROUTE is $eco_route, not incremental or whole"
+}
 
 set stage_start [clock seconds]
 set flow_dir [file dirname [file normalize [info script]]]
@@ -74,6 +83,22 @@ proc hold_endpoints {margin} {
     return $worst
 }
 
+# the router's violations in its report
+proc drc_count {report} {
+    if {![file exists $report]} {
+        return "unknown, the router wrote no report"
+    }
+    set count 0
+    set drc [open $report]
+    foreach line [split [read $drc] \n] {
+        if {[string match {violation type:*} [string trim $line]]} {
+            incr count
+        }
+    }
+    close $drc
+    return $count
+}
+
 proc setup_slack {pin} {
     return [get_property [get_pins $pin] slack_max]
 }
@@ -127,6 +152,9 @@ set macro_pin_offset 1.0
 
 set buffer_count 0
 set round_lines {}
+set clock_moves {}
+set open_nets {}
+set hold_names unset
 set skipped {}
 set slew_errors {}
 set setup_errors {}
@@ -151,6 +179,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     if {$round > 1} {
         global_route -start_incremental
+    }
+
+    # The held nets' wires are set aside for the round's edits and global
+    # route: on run 12's routed database the second round lost two clock
+    # nets' wires before its detailed route, in a way that a new session
+    # with the same edits did not repeat.
+    set hold_candidates {}
+    set stash {}
+    if {$eco_route eq "incremental"} {
+        if {$hold_names eq "unset"} {
+            set hold_candidates [clock_tree_nets $block]
+        } else {
+            set hold_candidates [lmap name $hold_names {$block findNet $name}]
+        }
+        set stash [set_wires_aside $hold_candidates]
     }
 
     # every cell placed before this round stays where it is; only new and
@@ -266,16 +309,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     check_placement -verbose
 
-    # Run 10's first try removed only the changed nets' wires, and its
-    # detailed route stood at 1.1 million violations at 30% of the first
-    # pass. That session had extracted its database in memory first, which
-    # re-encodes every wire (see extract_and_read); a route on wires that
-    # were not extracted in the session has not been tried. The first round
-    # therefore removes every signal wire and routes the whole block again;
-    # a later round in this session removes only the changed nets' wires,
-    # since the router keeps its own.
-    set rerouted [changed_nets $block $before]
-    if {$round == 1} {
+    # Run 10's first try removed only the changed nets' wires and stood at
+    # 1.1 million violations: that session had extracted its database in
+    # memory first, which re-encodes every wire (see extract_and_read).
+    set edited [changed_nets $block $before]
+    set rerouted $edited
+    if {$round == 1 && $eco_route eq "whole"} {
         set rerouted {}
         foreach net [$block getNets] {
             if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -289,13 +328,64 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             odb::dbWire_destroy $wire
         }
     }
-    # Round 1 takes a whole global route, as the routing stage does; with
-    # it, run 11's first session routed to 0 violations in eight passes.
     global_route -end_incremental
-    if {$round == 1} {
+    release_wires $stash $rerouted
+    if {$round == 1 && $eco_route eq "whole"} {
         global_route -congestion_iterations 50
     }
+
+    # the router routes every net without a wire; the global router may
+    # have removed more than the changed nets' wires
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted [$net getName]
+        }
+    }
+    set clock_nets [clock_tree_nets $block]
+    set clock_names [lmap net $clock_nets {$net getName}]
+    set edited_names [lmap net $edited {$net getName}]
+    set edited_clock [llength [lmap name $edited_names {expr {$name in $clock_names ? $name : [continue]}}]]
+    # The router keeps its own copy of the design between rounds, read at
+    # the first route, so the nets held then are the only ones it can hold.
+    set sums_before [wire_checksums $block]
+    set held [hold_nets $hold_candidates]
+    if {$hold_names eq "unset"} {
+        set hold_names [lmap entry $held {[lindex $entry 0] getName}]
+    }
+    puts "round $round: [llength $edited] nets edited, [llength $unrouted] to route, [llength $held] held"
+    # On run 13's routed database the incremental route stopped 30 minutes
+    # in on a scan flop's SE pin without an access point (DRT-1231), and a
+    # second try after that net's wire was removed stopped on held clock
+    # nets' guides (DRT-0218); the stage then fails here.
     detailed_route -output_drc $build_dir/eco_drc_$round.rpt -verbose 1
+    release_nets $held
+
+    # every net whose shapes the route changed, besides those it had to route
+    set moved {}
+    foreach name [changed_wires $sums_before [wire_checksums $block]] {
+        if {$name ni $unrouted} {
+            lappend moved $name
+        }
+    }
+    set moved_clock [lmap name $moved {expr {$name in $clock_names ? $name : [continue]}}]
+    # A net left without a wire is open: a held net edited in a later round
+    # stays special in the router's copy and is not routed.
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend open_nets "round $round: [$net getName]"
+        }
+    }
+    set moved_file [open $build_dir/eco_moved_$round.txt w]
+    foreach name $moved {
+        puts $moved_file [expr {$name in $clock_names ? "clock $name" : "signal $name"}]
+    }
+    close $moved_file
+    lappend clock_moves {*}$moved_clock
+    set round_violations [drc_count $build_dir/eco_drc_$round.rpt]
+
     # a round takes a detailed route, so each is kept; the extraction reads
     # this file
     write_db $build_dir/7_eco.odb
@@ -306,26 +396,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set_propagated_clock [all_clocks]
     lappend round_lines "round $round: setup WNS $setup_wns ps, $setup_cells cells added or resized;\
         $slew_pins pins over the slew limit, $slew_cells cells added or resized;\
-        [dict size $failing] endpoints below $eco_hold_margin ps, $inserted buffers; [llength $rerouted] nets routed again"
+        [dict size $failing] endpoints below $eco_hold_margin ps, $inserted buffers; $eco_route route:\
+        [llength $edited] nets edited ($edited_clock clock), [llength $rerouted] wires removed,\
+        [llength $unrouted] nets routed, [llength $moved] more nets moved by the router\
+        ([llength $moved_clock] clock, eco_moved_$round.txt), [llength $held] clock nets held;\
+        $round_violations router violations"
     lappend summary {*}[timing_summary "after round $round"]
     puts [join [lrange $summary end-1 end] \n]
 }
 
 # the router's own violations of the last round
-set last_drc $build_dir/eco_drc_[expr {$round - 1}].rpt
 if {$round == 1} {
     set violations "none, nothing routed"
-} elseif {![file exists $last_drc]} {
-    set violations "unknown, the router wrote no report"
 } else {
-    set violations 0
-    set drc [open $last_drc]
-    foreach line [split [read $drc] \n] {
-        if {[string match {violation type:*} [string trim $line]]} {
-            incr violations
-        }
-    }
-    close $drc
+    set violations [drc_count $build_dir/eco_drc_[expr {$round - 1}].rpt]
 }
 
 set remaining [hold_endpoints 0.0]
@@ -358,10 +442,25 @@ dict for {pin slack} $remaining {
     puts $report [format "  %s %.1f" $pin $slack]
 }
 puts $report "detailed route violations $violations"
+puts $report "nets left without a wire: [llength $open_nets]"
+foreach line $open_nets {
+    puts $report "  $line"
+}
+puts $report "clock nets moved by the router: [llength $clock_moves]"
+foreach name $clock_moves {
+    puts $report "  $name"
+}
 puts $report "eco stage [expr {[clock seconds] - $stage_start}] s"
 close $report
 
 # a miss that the rounds left is the stage's failure; the database stays
 if {$violations ne "none, nothing routed" && $violations != 0} {
     error "ECO: $violations detailed route violations, eco_drc_[expr {$round - 1}].rpt"
+}
+if {[llength $open_nets]} {
+    error "ECO: [llength $open_nets] nets left without a wire, see eco.rpt"
+}
+# insertion is within a few ps of its bound, and no sign-off check judges it
+if {$eco_route eq "incremental" && [llength $clock_moves]} {
+    error "ECO: the router moved [llength $clock_moves] clock nets, see eco.rpt"
 }
