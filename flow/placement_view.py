@@ -28,6 +28,8 @@ UNIT_COLOURS = [0xf58231, 0x3cb44b, 0x42d4f4, 0xffe119, 0x911eb4, 0xf032e6,
                 0xbfef45, 0xfabed4, 0x469990, 0xdcbeff, 0x9a6324, 0x808000,
                 0xaaffc3, 0xffd8b1, 0xe6194b, 0x4363d8]
 TOP_COLOUR = 0xa9a9a9
+# the spare cells, drawn last so that their clusters stand out
+SPARE_COLOUR = 0xe6194b
 
 # tree cells and the nets they drive, root first: kind, legend text, colour
 # of the net's line, fill of the cell's mark (black frame), side of the mark
@@ -178,10 +180,11 @@ def main(items_path, png_path):
     drawing = Drawing()
 
     # placement first, so that the outlines and the tree lie over it
-    units = sorted({unit for unit, *_ in items["cell"]} - {"top"})
-    unit_names = units + (["top"] if any(unit == "top" for unit, *_ in items["cell"]) else [])
+    units = sorted({unit for unit, *_ in items["cell"]} - {"top", "spares"})
+    unit_names = units + [name for name in ("top", "spares") if any(unit == name for unit, *_ in items["cell"])]
     unit_colour = {unit: UNIT_COLOURS[index % len(UNIT_COLOURS)] for index, unit in enumerate(units)}
     unit_colour["top"] = TOP_COLOUR
+    unit_colour["spares"] = SPARE_COLOUR
     unit_shapes = {unit: drawing.layer(unit, unit_colour[unit], unit_colour[unit]) for unit in unit_names}
     unit_counts = dict.fromkeys(unit_names, 0)
     for unit, x1, y1, x2, y2 in items["cell"]:

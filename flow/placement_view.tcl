@@ -92,6 +92,9 @@ foreach inst [$block getInsts] {
     set used_area [expr {$used_area + $area}]
     set path [split [$inst getName] /]
     set unit [expr {[llength $path] > 1 ? [lindex $path 0] : "top"}]
+    if {[string match spare_c* [$inst getName]]} {
+        set unit spares
+    }
     item cell $unit {*}[box_fields [$inst getBBox]]
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
