@@ -145,7 +145,9 @@ set eco_fast_delay {12 19 27 35}
 set eco_slow_delay {24 38 53 70}
 set eco_hold_margin 5.0
 set eco_setup_margin 10.0
-set eco_rounds 2
+# run 13 left two hold endpoints at FF after two rounds (-6.8 ps on a
+# macro address pin), each round buffering what the last one uncovered
+set eco_rounds 3
 # a hold buffer for a macro pin stands this far outside the macro's pin
 # edge, in the channel by its pins (um)
 set macro_pin_offset 1.0
