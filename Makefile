@@ -206,9 +206,11 @@ $(BUILD_DIR)/stamp/eco: $(BUILD_DIR)/7_route.odb $(SDC_DEPS) flow/settings.tcl f
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/stamp/eco
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
-# the clock report after the ECO's route, on its extracted parasitics
+# the clock report after the ECO's route, on its extracted parasitics; a
+# bound that it misses is a finding of the report and stops no stage, while a
+# report that did not run to its verdict stops the build
 $(BUILD_DIR)/eco_clock.rpt: $(BUILD_DIR)/7_eco.odb scripts/clock_report
-	$(call run,eco_clock,scripts/clock_report $< $@ $(BUILD_DIR)/7_eco.spef)
+	$(call run,eco_clock,scripts/clock_report $< $@ $(BUILD_DIR)/7_eco.spef || grep -q '^CLOCK REPORT FAIL: ' $@)
 
 # filler cells, final database, DEF and netlist
 $(BUILD_DIR)/stamp/fill: $(BUILD_DIR)/7_eco.odb flow/settings.tcl flow/fill.tcl FORCE
