@@ -3,6 +3,7 @@ Design review
 
 The plan was reviewed twice before RTL: once for ordinary operation, limits, errors, mode changes and budgets (DR-1 to DR-9), and once more on the pass and engine states, the syndrome port and test (SR-1 to SR-5).
 The closure changes after the first full pass were reviewed once more (DR-10 to DR-14): clock wire widths and delay budget, leaf and gate loads, scan order and the west strip's regions.
+The plan for spare cells, an ECO route that keeps unchanged wires and a metal-only trial was reviewed before release 1.2 (DR-15 to DR-19).
 Each row gives the failing case, its severity, the fix and the test or run that covers it.
 The state column says what that test or run has shown so far; the README gives the run.
 
@@ -100,6 +101,36 @@ The state column says what that test or run has shown so far; the README gives t
      - ``flow/region_join.tcl`` joins those cells to the strip's group by connection before each legalisation, in the tree, repair and routing ECO stages.
      - the floorplan check on the routed database; the clock report's leaf figures
      - 457 cells joined by connection at the tree stage (run 10); ``scripts/check_floorplan`` passes on run 11's final database, the fence included
+   * - DR-15
+     - The floorplan check, the scan stitch and the scan chain view require every scan flop on a chain with its SE from ``tst_scan_en``; a spare scan flop with SE, SI and D tied fails all three.
+     - serious
+     - ``flow/spares.tcl`` makes each spare flop with ``CLK`` on the ``clk`` root net, ``SE`` on ``tst_scan_en`` and ``SI`` on the swap stage's tie net, before the scan stitch; only ``D`` is tied. The chains hold (15,231 + 99) / 16 flops.
+     - the floorplan check, the scan flush and the scan chain view's readback on the final database
+     - ``scripts/check_floorplan`` passes on run 13's placed and final databases: 15,330 scan flops, each on one of 16 chains of 958 or 959 flops with its ``SE`` from ``tst_scan_en``; ``scripts/check_spares`` finds the 99 spare flops on chains and clock leaves with only ``D`` tied. ``scripts/scan_flush`` passes on run 13's final database (16 chains, lengths and parities as the chain report gives). The scan chain view's readback has not run on a database with spares.
+   * - DR-16
+     - An exception for the spares in the trial's frozen check matches no change on a correct trial and fails as unused; on a trial that moves a spare it hides the base-layer change.
+     - serious
+     - The trial's ``[frozen]`` block has no exception; one negative trial moves a spare cell, another adds a cell.
+     - the trial's frozen check, passing on the trial and failing on both negative trials
+     - open: the trial has not been recorded on a database with spares
+   * - DR-17
+     - Routing a few changed nets on the routed block also moves neighbouring nets and the clock trunk, and FIXED wires and ``dont_touch`` do not stop it; insertion is 338.6 of 350 ps at SS in release 1.1 and no sign-off check judges it.
+     - serious
+     - The ECO stage routes only the nets that it changed, holds every clock net during the detailed route, lists the nets that the router moved besides the edited ones and fails on any clock net among them; the clock report runs after every incremental route.
+     - the ECO stage's report; the frozen check's rerouted-net figure against the edited nets; the clock report at SS, TT and FF after each incremental route
+     - open: on a copy of run 12's routed database the incremental route moved 38 signal nets and no clock net, and the frozen check read 331 nets rerouted against 59,257 for the whole route; on run 13's it stopped on a pin without an access point (DRT-1231). The held clock keeps the routing stage's FF skew, 81.2 ps on run 13.
+   * - DR-18
+     - The west strip is an exclusive region with one group; spare NAND, NOR, AOI, XOR and flop cells made there outside the group fail the floorplan check's "no cell outside the group in the region".
+     - serious
+     - The spare stage adds the strip's clusters to the strip's group; the group stays within the 65% limit.
+     - the floorplan check on the placed and final databases
+     - ``scripts/check_floorplan`` passes on run 13's placed and final databases: the strip's 12 clusters are in its group, no other cell lies in the region, region utilisation 15.0%; ``scripts/check_spares`` checks the strip's spares against the group
+   * - DR-19
+     - A trial that wires a spare flop and gate as a new enable changes function under a frozen RTL, and equivalence and RTL match then fail at the new register.
+     - serious
+     - The trial keeps function: a spare inverter pair in a non-critical net and a spare flop as a clone of an existing register. The functional change comes as its own release with resynthesised RTL.
+     - the trial's sign-off with frozen, equiv, rtl, gatesim, bench, slack, routing, drc and lvs
+     - open: the trial has not been recorded on a database with spares
    * - SR-1
      - A syndrome beat taken in IDLE starts LOADING one cycle before the read channel's parameter write, which then waits forever with the LLRs queued behind it.
      - high

@@ -74,7 +74,8 @@ The platform bars the ``*xp*`` cells from synthesis and repair; that list binds 
 Ties and outputs
 ~~~~~~~~~~~~~~~~
 
-Every tied input has a ``TIELOx1`` of its own on a net of its own, named ``<cell>_tie_<pin>``.
+Every tied input has a ``TIELOx1`` of its own, named ``<cell>_tie_<pin>``, on a net of its own, named ``<cell>_tie_<pin>_net``.
+The net's name differs from the tie's: in the SPEF, an internal node ``NET:INDEX`` of a net named like a cell reads as a pin of that cell, and run 13's first clock report stopped on 3,564 such nodes.
 An ECO frees one input by taking its net off the pin, and disturbs no other input.
 Inputs tied low hold each gate's output at a constant, so a spare draws leakage only.
 Outputs are left open.
@@ -118,3 +119,69 @@ The spares are made after global placement (design review, section on the spare-
 Made before it, they would move every later figure of release 1.1.
 Each cluster's cells go into legal sites of its four rows, clear of taps and end caps, and are set ``FIRM``, so the legaliser, the tree and repair place the design's cells around them and move none of them.
 A cluster in the west strip joins the strip's group (design review DR-18).
+
+The ECO route
+-------------
+
+``flow/eco.tcl`` repairs setup, slew and hold on the extracted routed database and routes what it changed.
+``ECO_ROUTE`` selects how:
+
+* ``whole`` (the default): the first round removes every signal wire and routes the block again; the second routes the nets that it changed. Release 1.1 closed this way.
+* ``incremental``: every round removes only the wires of the nets whose pins changed or moved, and routes those (with any net that the global router took up).
+
+In the incremental route the router also moves neighbouring nets, and FIXED wires and ``dont_touch`` do not stop it (design review DR-17).
+The stage therefore holds the clock nets (``flow/eco_hold.tcl``): each of the 1,980 nets from ``clk`` through buffers, inverters and clock-gate outputs to the clock pins becomes a special net with special wires of the same shapes during the detailed route, and gets its own wire back after it.
+Each round compares every net's shapes before and after the route, writes the nets that the router moved besides the ones it had to route (``eco_moved_N.txt``), and the stage fails on a moved clock net or on any net of two or more pins left without a wire.
+
+On a copy of run 12's routed database (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Incremental
+     - Whole (run 12)
+   * - cells added, resized, moved
+     - 138, 5, 0
+     - 150, 9, 1 (a resized cell moved 0.108 um)
+   * - nets edited (clock)
+     - 269 and 18 in rounds 1 and 2 (0)
+     - every net
+   * - other nets moved by the router
+     - 37 and 1, all signal; 0 clock
+     - not measured
+   * - sign-off ``frozen`` ``nets_rerouted``
+     - 331
+     - 59,257
+   * - router violations at the end
+     - 0
+     - 0
+   * - setup and hold at SS, FF (ps)
+     - +4.2 / +22.0, +194.9 / +5.0
+     - +0.9 / +13.1, +184.2 / +1.7
+   * - detailed route of round 1
+     - 28 min 22 s
+     - 36 min 33 s (8 threads)
+
+The sign-off's ``frozen`` check ran on both in a configuration of its own (``signoff/eco_frozen.toml``: start the routed database, keep ports, logic, clock tree, placement, pins, pin order and outline, and the wires of V7 to M9).
+It passed the incremental result; on run 12's whole re-route it failed ``placement`` on the resized cell that moved.
+A held clock keeps the routing stage's clock: on run 12's routed database the clock report read 80.3 ps of skew at FF, over the 80 ps bound, and 72.7 ps after the whole re-route.
+
+On run 13's routed database the incremental route did not complete: 30 minutes into the detailed route it stopped on a scan flop's ``SE`` pin without an access point (DRT-1231), next to a held clock pin, and a second try after that net's wire was removed stopped on the held clock nets' guides (DRT-0218).
+Run 13's routed database also reads 81.2 ps of skew at FF, so a held clock could not meet the bound.
+The flow's closure ECO therefore keeps ``whole``; the incremental route serves a metal-only ECO on a released database, where the clock must not move.
+
+Procedure for a metal-only ECO
+------------------------------
+
+No tool here computes a functional patch, so the patch is made by hand from a resynthesised netlist:
+
+#. Change the RTL and give the reason in its commit, as the RTL freeze requires. Run the bench and the model tests on it.
+#. Synthesise the changed RTL (``make synth`` in a build folder of its own). The new ``1_synth.v`` is the reference of the ECO: ``files.synth`` of the ECO's sign-off configuration names it, and ``equiv`` compares the ECO's final netlist with it.
+#. Find the changed registers: the registers whose next-state function differs between the old and new synthesised netlists (``signoff run --only equiv`` of the old final netlist against the new ``1_synth.v`` names them in ``points.txt``).
+#. Take each changed register's fan-in cone in the new netlist, back to registers and ports that both netlists share, and write it in the spare kinds of one cluster: NAND2, NOR2, inverters, AOI21, OAI21, AO21, OA211, XOR2, XNOR2, AO22 as a multiplexer, buffers and the HB delay cells. A new register takes a spare flop; it is already scanned and on a clock leaf.
+#. Map each cone onto the nearest clusters with free cells of the kinds it needs (``scripts/check_spares`` prints the spares already taken). Keep each new wire within 30 um where the path has less than 50 ps of slack at SS.
+#. Write the edits as a script in the form of ``flow/eco_trial.tcl``: take each spare's inputs off their tie nets, connect the cone, move the loads. The script adds, removes, moves and resizes no cell.
+#. Route only the edited nets (the incremental route of the ECO stage, with the clock nets held by ``flow/eco_hold.tcl``, as ``flow/eco_trial.tcl`` does), extract in a session of its own, and stream the GDS.
+#. Run the clock report at SS, TT and FF, ``scripts/check_spares`` and ``scripts/check_floorplan`` on the result.
+#. Run the whole sign-off with a ``[frozen]`` block against the released final database keeping ``base_layers``, ``placement`` and ``clock_tree``, with no exception (design review DR-16), and ``files.synth`` the new netlist. A change of function needs its own release: record it with ``--record``, release it with ``--release``, and tag it.

@@ -443,6 +443,22 @@ The scan flush checks only the length and parity of each chain, so the order is 
 A copy of the view with flops 300 and 301 of chain 5 swapped, written by ``tests/cases/scan_view/bad_view.py``, fails the readback at position 300 of chain 5, and ``make views`` requires that failure.
 OpenROAD's DEF reader stops on a chain without a partition, so the view gives each chain one.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells for a metal-only ECO (``doc/eco.rst``, Spare cells); release 1.1 has none.
+
+* 99 clusters on a grid of about 34 by 25 um over the standard-cell area: the west strip, the three bank spines and the hub. Every register lies within 30 um (Manhattan) of a cluster's centre.
+* Each cluster: two NAND2, two NOR2, two inverters, AOI21, OAI21, AO21, OA211, XOR2, XNOR2, AO22, BUFx2, BUFx4f, the delay cells HB2 and HB4 (RVT), and one scan flop ``SDFHx1_ASAP7_75t_L``; 18 cells and 36 ties, 359.4 um2 in all, 0.297% of the core.
+* Names: ``spare_cNNN_<kind>_<k>`` (for example ``spare_c012_nand2_1``); the tie of input ``PIN`` is ``spare_cNNN_<kind>_<k>_tie_PIN`` on the net ``..._tie_PIN_net``.
+  ``spares.rpt`` of the flow lists each cluster's centre; the netlist, DEF, GDS and scan chain views carry every spare.
+* Every spare is placed ``FIRM``; the gates' inputs are tied low, each through its own tie, and their outputs are open.
+* The spare flops are scanned and clocked: each sits on an ungated clock leaf and on a scan chain, with only ``D`` tied, so the chains hold (15,231 + 99) / 16 flops, 958 or 959.
+  A test program for release 1.2 takes these lengths from the scan chain view of that release.
+
+The spares lie inside the block, under its abstract's obstructions, so an ECO reaches them only in the block's own database: it frees a spare's inputs from their ties and wires the spare with the block's metal (``doc/eco.rst``, Procedure for a metal-only ECO).
+The top sees a changed block as new views of the same outline and pins.
+
 Memory BIST
 -----------
 

@@ -126,8 +126,18 @@ Runs
      - 0
      - 0 violations (sign-off drc on 252 windows, 346 with seed 1), routing and lvs pass
      - 10,926.4 routed
+   * - 13
+     - 9a51933 to acd61cd (run 12's stages to global placement)
+     - spare cells after global placement, the tree, routing, a whole-route ECO (an incremental one stopped, DRT-1231), fill and GDS; partial sign-off; record ``r13_spares.rst``
+     - +6.0 slow (sign-off)
+     - 0
+     - -6.8 fast (sign-off, every mode, one macro pin)
+     - 0
+     - not run
+     - 11,301.1 routed
 
 Release 1.0 is run 11; its release run is recorded in ``release_1_0.rst``.
 Release 1.1 is run 12, recorded in ``r12_release_1_1.rst``.
+Run 13 is the first build of release 1.2's flow, with spare cells; it is not a release.
 
 WNS and TNS are setup figures at the slow corner; runs 1 to 3 have an ideal clock.

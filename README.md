@@ -20,6 +20,11 @@ The tag `v1.1` marks the commit that records the release.
 Every figure below comes from run 12 unless its source names another; run 12 repeats run 11 (release 1.0, tag `v1.0` on commit e8cfb03) in every flow figure that both have.
 The run record is `runs/r12_release_1_1.rst`; release 1.0's are `runs/r11_signoff.rst` and `runs/release_1_0.rst`.
 
+Release 1.2 is in work and not signed off.
+It makes the block ready for a metal-only ECO: spare cells in the base layers, an ECO route that keeps unchanged wires, and a rehearsed metal-only change (`doc/eco.rst`).
+Run 13 (`runs/r13_spares.rst`) is its first build: run 12's stages to global placement, then the spare stage of commit 9a51933 and every later stage, with a whole-route ECO; it is not a release.
+The table below stays release 1.1's; run 13's figures are in its record and under "Release 1.2: done and open".
+
 ## Targets and results
 
 | Target | Bound | Measured | Source |
@@ -57,7 +62,7 @@ The run record is `runs/r12_release_1_1.rst`; release 1.0's are `runs/r11_signof
 - `woad_tpr.v`: scan-inserted netlist without taps and fill.
 - `woad_tpr.spef`: extracted parasitics.
 - `woad_tpr_MODE_CORNER.sdc`: func, bist, shift and capture at SS, TT and FF, each port budget against the sign-off's reference register; their port slacks equal the sign-off's (0.00 ps difference on every compared path, run 12).
-- `woad_tpr_MODE_CORNER.lib`: timing models of func (bist too), shift and capture at SS, TT and FF, one mode and corner a session. They differ from the sign-off at the ports (open item below).
+- `woad_tpr_MODE_CORNER_late.lib`, `woad_tpr_MODE_CORNER_early.lib` (from release 1.2's flow): late and early timing models of func (bist too), shift and capture at SS, TT and FF, measured on the netlist view with derates; the top reads the late model for max and the early one for min analysis, sets derate 1.0 on the block, and drives and loads the ports as the budgets assume. Release 1.1's single models differ from the sign-off at the ports by 15 to 76 ps.
 - `woad_tpr.scandef`, `woad_tpr_scan_chains.txt`: the 16 scan chains (DEF `SCANCHAINS`, and ports, lengths, shift values and parities).
 - `readback.txt`, `scan_readback.txt`: each view read back by OpenROAD, KLayout and OpenSTA, the timing views' port slacks beside the sign-off's, and the scan chain view against the scan flush and the chain report.
 
@@ -70,11 +75,12 @@ The tools needed are OpenROAD, Yosys, Verilator, Icarus Verilog 13, KLayout, Ope
 | Command | What it does |
 |---|---|
 | `make ci` | the test: model tests, case check, four-state reset check, BIST planted-fault cases on RTL, congestion-map and placement-picture cases, `signoff --only lock,design,bench,coverage,mutants,faults`, the flow through the scan order stage with the floorplan and scan order checks and their planted faults, and `signoff --early` on the placed database |
-| `make` | every stage to the GDS, the whole sign-off and the hand-off views: synthesis, floorplan, grid, scan swap, placement with scan stitching, clock tree, scan order and its check, repair, routing, the routed-database ECO, fill, routed timing, GDS, congestion map, placement picture, checks, views |
-| `make synth floorplan pdn scan_swap place tree scan_order cts route eco fill gds` | one stage at a time; each saves its database in `build/woad_tpr` and is redone only when its inputs' content changes |
+| `make` | every stage to the GDS, the whole sign-off and the hand-off views: synthesis, floorplan, grid, scan swap, global placement, spare cells, scan stitching and placement, clock tree, scan order and its check, repair, routing, the routed-database ECO, fill, routed timing, GDS, congestion map, placement picture, checks, views |
+| `make synth floorplan pdn scan_swap global_place spares place tree scan_order cts route eco fill gds` | one stage at a time; each saves its database in `build/woad_tpr` and is redone only when its inputs' content changes; `ECO_ROUTE=incremental` makes the ECO stage route only the nets it changed, with the clock nets held |
 | `make views` | GDS, LEF with open pins, netlist, SPEF, Liberty and SDC per mode and corner, scan chain view, and their readback against `make signoff`'s timing facts, in `build/woad_tpr/views`; `VIEWS_DB=FOLDER` for another database |
 | `make drc_draws` | further draws of the sign-off's DRC windows (`DRC_SEEDS`, default 1 to 10) and the distinct windows that they and the whole sign-off judged (`scripts/drc_windows`) |
 | `scripts/bist_fault [-n NETLIST]` | BIST with a planted macro fault, on RTL or a netlist |
+| `scripts/check_spares DATABASE` | the spare clusters' count, places, kinds, ties and reach; utilisation with and without them; the spares an ECO took |
 | `scripts/pin_table DATABASE doc/interface.rst` | the pin tables of the interface document |
 | `make signoff` | `make final`, the four-state reset check, the scan flush, the clock report on the extracted database, and the whole `signoff run --record` |
 | `python3 model/gen_cases.py` | writes the bench's cases into `tests/cases` |
@@ -86,7 +92,7 @@ The stages' stamps hold absolute paths: a clean clone reuses a build folder only
 
 ## Documents
 
-The specification is in `doc/`: `specification.rst` (function, units, memories), `interface.rst` (ports, packets, registers, engine states, BIST, pin order, bench figures), `pipeline.rst`, `control.rst`, `bist.rst`, `clocking.rst`, `floorplan.rst`, `flow.rst`, `power.rst`, `integration.rst`, `constraints.rst`, `verification.rst`, `test.rst`, `model.rst` and `design_review.rst`.
+The specification is in `doc/`: `specification.rst` (function, units, memories), `interface.rst` (ports, packets, registers, engine states, BIST, pin order, bench figures), `pipeline.rst`, `control.rst`, `bist.rst`, `clocking.rst`, `floorplan.rst`, `flow.rst`, `eco.rst` (spare cells, the ECO route, the metal-only procedure), `power.rst`, `integration.rst`, `constraints.rst`, `verification.rst`, `test.rst`, `model.rst` and `design_review.rst`.
 
 ## RTL freeze
 
@@ -113,5 +119,26 @@ Open or thin:
 - the DRC: the whole sign-off judged 252 of the die's 1,260 windows; the further draws and how much of the die they cover are in `runs/r12_release_1_1.rst`.
 - the first round of the ECO routes the whole block again; a route that keeps the unchanged wires in a new session has not been tried since the extraction fault was found.
 - the stages' stamps hold absolute paths.
+
+## Release 1.2: done and open
+
+Done, on run 13 (`runs/r13_spares.rst`) unless named:
+
+- spare cells: `flow/spares.tcl` makes 99 clusters of 18 cells (NAND2, NOR2, inverters, AOI21, OAI21, AO21, OA211, XOR2, XNOR2, AO22, buffers, HB delay cells and a scan flop) with a tie for each of their 3,564 inputs, after global placement, `FIRM`, 359.4 um2 (0.297% of the core); every register lies within 28.1 um of a cluster (bound 30 um). `scripts/check_spares` passes on the placed and final databases and fails its three bad cases (`make check`).
+- the spare flops are scanned and on ungated clock leaves: the floorplan check passes with 16 chains of 958 and 959 flops, and `scripts/scan_flush` flushes all 16 on the final database; `scripts/bist_fault -n` passes on its netlist.
+- the west strip's clusters are in its group; the floorplan check passes on the final database.
+- sign-off structure, equiv, rtl and gatesim pass on run 13's routed database with the spares; placement passes on its final database.
+- capture times `tst_scan_en` into every `SE` pin (worst SE setup +8,181.4 ps and hold +9.4 ps at FF on run 12's database).
+- late and early Liberty models read back within 0.005 ps of the netlist view at every port, mode and corner (run 12's database).
+- `ECO_ROUTE=incremental` routes only the changed nets with the clock held: on run 12's routed database 0 router violations, 0 clock nets moved, 331 nets rerouted by the sign-off's frozen check against 59,257 for a whole route.
+- `make ci` passes in a clean clone (commit 1bf99fe, 31 minutes).
+
+Open:
+
+- run 13 misses two bounds: hold at FF by 6.8 ps at one macro address pin after the ECO's two rounds (the stage now allows three), and the clock skew at FF by 1.8 ps (81.8 ps against 80 ps).
+- the incremental ECO route stopped on run 13's routed database on a pin without an access point (DRT-1231) beside a held clock pin; the flow's closure ECO stays a whole route, and the clock that a held route keeps reads 81.2 ps of FF skew on run 13.
+- the metal-only trial (`doc/eco.rst`, Procedure for a metal-only ECO) has not been recorded: it is to run on release 1.2's final database.
+- no whole sign-off, views, DRC draws or release run on a database with spares; release 1.2 is to be rebuilt from an empty build folder in a clean clone and tagged `v1.2`.
+- the scan chain view has not been built or read back on a database with spares.
 
 `signoff/pending` is empty.
