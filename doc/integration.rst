@@ -379,16 +379,17 @@ The chains are stitched by location after placement; the chain report ``scan_cha
      - Length (flops)
      - Parity
      - Source
-   * - 0
-     - 951
+   * - 7, 15
+     - 959
      - odd: each bit comes out inverted
-     - run 11
-   * - 1 to 15
-     - 952
+     - run 14 (release 1.2's flow)
+   * - the other 14
+     - 958
      - even
-     - run 11
+     - run 14 (release 1.2's flow)
 
-The 15,231 scan flops spread over the chains within 0.11%.
+The 15,330 scan flops (15,231 of the RTL and 99 spare flops) spread over the chains within 0.104%.
+Release 1.1 has no spares: chain 0 holds 951 flops (odd) and chains 1 to 15 hold 952 (even), 15,231 in all.
 ``scripts/scan_flush`` shifted a pattern through all 16 chains of runs 11 and 12's final databases in shift mode at 10 ns and passed (runs 7 and 10 too).
 
 Scan chain view

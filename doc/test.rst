@@ -47,7 +47,8 @@ Each strip is split into sub-columns, which the chain runs south to north and no
 The number of sub-columns is even, so each chain starts and ends at the south edge near its pins.
 SI of the first flop is on the net of ``tst_scan_in[i]``, SI of each next flop on the QN net of the one before, and the QN net of the last flop drives the output buffer of ``tst_scan_out[i]``.
 
-The run of the stitch stage on the 15,236 scan flops of the current RTL gave these lengths (``build/woad_tpr/scan_chains.rpt``):
+From release 1.2 the stitch stage also takes the 99 spare flops (``doc/eco.rst``, Spare cells).
+On release 1.2's flow (run 14) it stitched 15,330 scan flops, 15,231 of the RTL and 99 spares, into these lengths (``build/woad_tpr/scan_chains.rpt``):
 
 .. list-table::
    :header-rows: 1
@@ -55,14 +56,15 @@ The run of the stitch stage on the 15,236 scan flops of the current RTL gave the
    * - Chains
      - Length
      - Parity
-   * - 3, 7, 11, 15
-     - 953
+   * - 7, 15
+     - 959
      - odd
-   * - the other 12
-     - 952
+   * - the other 14
+     - 958
      - even
 
-The lengths spread by 0.105% of the longest, within the 5% of the requirements.
+The lengths spread by 0.104% of the longest, within the 5% of the requirements.
+Release 1.1 (run 12) had no spares: 15,231 flops in chains of 951 and 952.
 
 Order by clock leaf
 ~~~~~~~~~~~~~~~~~~~
