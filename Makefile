@@ -32,12 +32,12 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # failure of what follows them
 .PRECIOUS: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_eco.odb
 
-.PHONY: all final synth count floorplan pdn scan_swap global_place scan_stitch spares place tree scan_order cts route fill \
+.PHONY: all final synth count floorplan pdn scan_swap global_place scan_stitch spares place tree scan_order cts route vt_eco fill \
 	eco route_timing gds check check_final clean FORCE
 all: final check signoff views
 
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/route_timing.rpt $(BUILD_DIR)/congestion.png $(BUILD_DIR)/scan_order_check.txt \
-	$(BUILD_DIR)/eco_clock.rpt \
+	$(BUILD_DIR)/eco_clock.rpt $(BUILD_DIR)/vt_eco_check.txt $(BUILD_DIR)/vt_clock.rpt \
 	$(BUILD_DIR)/placement_view.png check_final
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -54,6 +54,7 @@ scan_order: $(BUILD_DIR)/6_2_order.odb
 cts: $(BUILD_DIR)/6_cts.odb
 route: $(BUILD_DIR)/7_route.odb
 eco: $(BUILD_DIR)/7_eco.odb
+vt_eco: $(BUILD_DIR)/7_vt.odb
 fill: $(BUILD_DIR)/final.odb
 route_timing: $(BUILD_DIR)/route_timing.rpt
 gds: $(BUILD_DIR)/final.gds
@@ -212,8 +213,35 @@ $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/stamp/eco
 $(BUILD_DIR)/eco_clock.rpt: $(BUILD_DIR)/7_eco.odb scripts/clock_report
 	$(call run,eco_clock,scripts/clock_report $< $@ $(BUILD_DIR)/7_eco.spef || grep -q '^CLOCK REPORT FAIL: ' $@)
 
+# the ECO session writes its SPEF beside its database
+$(BUILD_DIR)/7_eco.spef: $(BUILD_DIR)/7_eco.odb ;
+
+# flavour swaps on the ECO's database: clock cells slowed or sped up until the
+# skew and insertion targets hold at SS, TT and FF, and the hold misses that
+# the ECO left slowed, in the flow's SDC and in each sign-off mode; no cell is
+# added, moved or resized and no wire changes, so the ECO's SPEF still holds
+VT_MODE_SDCS := $(abspath constraints/func.sdc constraints/bist.sdc constraints/shift.sdc constraints/capture.sdc)
+
+$(BUILD_DIR)/stamp/vt_eco: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.spef $(SDC_DEPS) $(VT_MODE_SDCS) \
+		flow/settings.tcl flow/clock_settings_trunk.tcl flow/eco_hold.tcl flow/vt_eco.tcl flow/vt_eco_mode.tcl FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/7_vt.odb: $(BUILD_DIR)/stamp/vt_eco
+	$(call run,vt_eco,$(OPENROAD) flow/vt_eco.tcl)
+
+# the swapped database differs from the ECO's only in flavours
+$(BUILD_DIR)/vt_eco_check.txt: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_vt.odb flow/check_vt_eco.tcl flow/eco_hold.tcl
+	$(call run,vt_eco_check,BEFORE_DB=$(BUILD_DIR)/7_eco.odb AFTER_DB=$(BUILD_DIR)/7_vt.odb REPORT=$@ \
+		$(OPENROAD) flow/check_vt_eco.tcl)
+
+# the clock report after the swaps, on the ECO's parasitics; a missed bound is
+# a finding of the report, as after the ECO, and a report that did not reach
+# its verdict stops the build
+$(BUILD_DIR)/vt_clock.rpt: $(BUILD_DIR)/7_vt.odb $(BUILD_DIR)/7_eco.spef scripts/clock_report
+	$(call run,vt_clock,scripts/clock_report $< $@ $(BUILD_DIR)/7_eco.spef || grep -q '^CLOCK REPORT FAIL: ' $@)
+
 # filler cells, final database, DEF and netlist
-$(BUILD_DIR)/stamp/fill: $(BUILD_DIR)/7_eco.odb flow/settings.tcl flow/fill.tcl FORCE
+$(BUILD_DIR)/stamp/fill: $(BUILD_DIR)/7_vt.odb flow/settings.tcl flow/fill.tcl FORCE
 	$(call stamp)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamp/fill
@@ -301,11 +329,21 @@ check: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/cells.rpt $(BUILD_DIR)/scan_order_c
 	! scripts/check_spares $(BUILD_DIR)/bad_spare_site.odb > $(BUILD_DIR)/check_bad_spare_site.txt 2>&1
 	grep -q "^FAIL  [0-9]* spare cells and ties FIRM on legal sites (0 not FIRM, 1 off a site" $(BUILD_DIR)/check_bad_spare_site.txt
 
-check_final: $(BUILD_DIR)/final.odb
+check_final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/7_vt.odb
 	scripts/utilisation $(BUILD_DIR)/final.odb
 	scripts/slvt_share $(BUILD_DIR)/final.odb
 	scripts/check_floorplan $(BUILD_DIR)/final.odb
 	scripts/check_spares $(BUILD_DIR)/final.odb
+	# the flavour check fails on a resized cell and on a moved one, and names it
+	for case in resize_cell move_cell; do \
+		DATABASE=$(BUILD_DIR)/7_vt.odb OUTPUT=$(BUILD_DIR)/bad_vt_$$case.odb \
+			$(OPENROAD) tests/cases/vt_eco/$$case.tcl > $(BUILD_DIR)/bad_vt_$$case.log 2>&1 || exit 1; \
+		! BEFORE_DB=$(BUILD_DIR)/7_vt.odb AFTER_DB=$(BUILD_DIR)/bad_vt_$$case.odb REPORT=$(BUILD_DIR)/check_bad_vt_$$case.txt \
+			$(OPENROAD) flow/check_vt_eco.tcl > /dev/null 2>&1 || exit 1; \
+		grep -q "^VT ECO CHECK FAIL: 1 differences" $(BUILD_DIR)/check_bad_vt_$$case.txt || exit 1; \
+		inst=$$(sed -n 's/^planted instance //p' $(BUILD_DIR)/bad_vt_$$case.log) && test -n "$$inst" && \
+			grep -qF "instance $$inst:" $(BUILD_DIR)/check_bad_vt_$$case.txt || exit 1; \
+	done
 
 clean:
 	rm -rf build/woad_tpr

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_views
-read_db $build_dir/7_eco.odb
+read_db $build_dir/7_vt.odb
 set block [ord::get_db_block]
 
 # plain fillers in every gap; they carry only the rails, so the routes stand;
