@@ -9,7 +9,8 @@ Tree
 
 The clock enters at the west edge at mid-height, beside ``rst_n``.
 A trunk runs east along the die's mid-line on M6 over the macro columns, with one tap for the spine of each bank and one for the hub.
-Clock cells are LVT, but for the two ``BUFx24`` SLVT cells of the trunk.
+The tree stage makes clock cells LVT, but for the two ``BUFx24`` SLVT cells of the trunk.
+From release 1.2 the flavour ECO after routing may swap a tree cell to RVT or SLVT to bring the skew within its bound (``doc/flow.rst``, Flavour ECO); ``vt_eco.rpt`` lists each swap.
 The tree is built by script (``flow/cts_trunk.tcl``, ``flow/clock_trunk.tcl``, ``flow/clock_settings_trunk.tcl``); the tree builder's tree of runs 5 to 7 is retired.
 
 * Root: a ``BUFx24_ASAP7_75t_SL`` at the ``clk`` pin drives the first span, about 184 um, to a ``BUFx24_ASAP7_75t_SL`` repeater in the free column nearest the trunk's middle (bank 1's spine); the repeater drives the second span, about 210 um, to bank 2.

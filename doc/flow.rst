@@ -74,9 +74,13 @@ Stages
      - ``flow/eco.tcl``, ``flow/eco_extract.tcl``, ``flow/slew_repair.tcl``
      - ``7_route.odb``, ``constraints/flow.sdc``
      - ``7_eco.odb``, ``7_eco.spef``, ``eco.rpt``, ``slew_routed.rpt``, ``slew_eco.rpt``
+   * - ``vt_eco``
+     - ``flow/vt_eco.tcl``, ``flow/vt_eco_mode.tcl``, ``flow/check_vt_eco.tcl``
+     - ``7_eco.odb``, ``7_eco.spef``, the flow SDC and the four mode SDCs
+     - ``7_vt.odb``, ``vt_eco.rpt``, ``vt_eco_check.txt``, ``vt_clock.rpt``
    * - ``fill``
      - ``flow/fill.tcl``
-     - ``7_eco.odb``
+     - ``7_vt.odb``
      - ``final.odb``, ``final.def``, ``final.v``, ``fill.rpt``
    * - ``route_timing``
      - ``flow/route_timing.tcl``, ``flow/clock_report.tcl``
@@ -255,10 +259,26 @@ Run 10 read setup -22.1 ps at SS after routing (global route: -8.6 ps), hold -7.
 The stage writes ``7_eco.odb`` after each round's detailed route; it is precious, like ``7_route.odb``.
 Routing sessions peak at 16 to 29 GB, so they must run alone on a 48 GB machine; in run 7 a sign-off run started beside one and the kernel stopped it.
 
+Flavour ECO
+-----------
+
+The ECO's whole re-route leaves the clock as the routing stage made it, and on run 13 and run 14 that read 81.8 ps of skew at FF against the 80 ps bound.
+The tree's cells can be slowed or sped up without a new wire: the kit's ``_R``, ``_L`` and ``_SL`` cells share their footprint and pins and differ only in the threshold-voltage layers, so a swap keeps every wire and the ECO's SPEF.
+``flow/vt_eco.tcl`` (``make vt_eco``) reads ``7_eco.odb`` with ``7_eco.spef`` and makes only such swaps:
+
+#. Clock: while the skew over flop, clock-gate and macro clock pins exceeds 74 ps at SS, TT or FF, or the insertion exceeds 345 ps at SS, a cell above the earliest sinks goes from ``_L`` to ``_R`` or a cell above the latest from ``_L`` to ``_SL``. Arrivals are the clock report's (midway between early and late). The trunk's two ``BUFx24`` and every spare stay as they are.
+#. Hold: an endpoint below 1 ps at FF, in the flow SDC or in a sign-off mode (``flow/vt_eco_mode.tcl``, one mode and corner a session), gets the smallest slowing swap on its path that leaves 10 ps of setup at SS through the swapped cell.
+#. Each swap stays only if no endpoint newly fails setup or hold at SS, TT or FF and no failing one gets worse, and the worst clock-pin slew at SS does not rise.
+
+The tree stage's ``dont_touch`` on the tree's cells is lifted for a swap and set again.
+``flow/check_vt_eco.tcl`` compares ``7_eco.odb`` with ``7_vt.odb``: only masters within one family may differ; places, orientations, placement status, ``dont_touch``, pin nets and wires must be equal (``vt_eco_check.txt``).
+``make check_final`` plants a resized cell and a moved cell in copies of ``7_vt.odb`` and requires the check to fail on each, naming the instance.
+``vt_clock.rpt`` is the clock report on ``7_vt.odb`` with the ECO's SPEF.
+
 Fill, database and GDS
 ----------------------
 
-``flow/fill.tcl`` reads ``7_eco.odb`` and fills every gap of every row with ``FILLER_ASAP7_75t_L`` and ``FILLERxp5_ASAP7_75t_L``, which carry only the rails, joins their supply pins, checks the placement, and writes ``final.odb``, ``final.def`` and ``final.v``.
+``flow/fill.tcl`` reads ``7_vt.odb`` and fills every gap of every row with ``FILLER_ASAP7_75t_L`` and ``FILLERxp5_ASAP7_75t_L``, which carry only the rails, joins their supply pins, checks the placement, and writes ``final.odb``, ``final.def`` and ``final.v``.
 ``fill.rpt`` gives the instances and area of cells, taps, macros and fill, and the utilisation.
 
 ``flow/stream_gds.py`` (KLayout's Python module, ``$PYTHON_EXE``) streams ``final.def`` to ``final.gds`` as the flow's own ``def2stream`` does: the platform's ``asap7.lyt`` gives the layer map, the LEF files of the technology, the three cell libraries and the macro are read with the DEF, each cell's LEF view is replaced by the cell's GDS from the platform (``asap7sc7p5t_28_{L,R,SL}_220121a.gds``), and the instances stay cell references under the top cell ``woad_tpr``.
