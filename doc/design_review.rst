@@ -106,7 +106,7 @@ The state column says what that test or run has shown so far; the README gives t
      - serious
      - ``flow/spares.tcl`` makes each spare flop with ``CLK`` on the ``clk`` root net, ``SE`` on ``tst_scan_en`` and ``SI`` on the swap stage's tie net, before the scan stitch; only ``D`` is tied. The chains hold (15,231 + 99) / 16 flops.
      - the floorplan check, the scan flush and the scan chain view's readback on the final database
-     - ``scripts/check_floorplan`` passes on run 13's placed and final databases: 15,330 scan flops, each on one of 16 chains of 958 or 959 flops with its ``SE`` from ``tst_scan_en``; ``scripts/check_spares`` finds the 99 spare flops on chains and clock leaves with only ``D`` tied. ``scripts/scan_flush`` passes on run 13's final database (16 chains, lengths and parities as the chain report gives). The scan chain view's readback has not run on a database with spares.
+     - ``scripts/check_floorplan`` passes on run 13's placed and final databases: 15,330 scan flops, each on one of 16 chains of 958 or 959 flops with its ``SE`` from ``tst_scan_en``; ``scripts/check_spares`` finds the 99 spare flops on chains and clock leaves with only ``D`` tied. ``scripts/scan_flush`` passes on run 13's and run 14's final databases (16 chains, lengths and parities as the chain report gives), and on run 14 (release 1.2) the scan chain view's readback passes: 15,330 flops, 0 chains that differ from the view in order, length, ports or parity.
    * - DR-16
      - An exception for the spares in the trial's frozen check matches no change on a correct trial and fails as unused; on a trial that moves a spare it hides the base-layer change.
      - serious
@@ -118,13 +118,13 @@ The state column says what that test or run has shown so far; the README gives t
      - serious
      - The ECO stage routes only the nets that it changed, holds every clock net during the detailed route, lists the nets that the router moved besides the edited ones and fails on any clock net among them; the clock report runs after every incremental route.
      - the ECO stage's report; the frozen check's rerouted-net figure against the edited nets; the clock report at SS, TT and FF after each incremental route
-     - open: on a copy of run 12's routed database the incremental route moved 38 signal nets and no clock net, and the frozen check read 331 nets rerouted against 59,257 for the whole route; on run 13's it stopped on a pin without an access point (DRT-1231). The held clock keeps the routing stage's FF skew, 81.2 ps on run 13.
+     - open: on a copy of run 12's routed database the incremental route moved 38 signal nets and no clock net, and the frozen check read 331 nets rerouted against 59,257 for the whole route; on run 13's it stopped on a pin without an access point (DRT-1231). On run 14's routed database the cause was found: 76 wire ends that the router left on flop pins' M2 shapes off their access points (``doc/eco.rst``, The ECO route); a scan that routes those nets again took one round through with 0 violations and 0 clock nets moved, but is not in the flow and no incremental ECO has completed on a database with spares. The held clock keeps the routing stage's FF skew, 81.2 ps on runs 13 and 14, which only the flavour ECO after it brings within the bound.
    * - DR-18
      - The west strip is an exclusive region with one group; spare NAND, NOR, AOI, XOR and flop cells made there outside the group fail the floorplan check's "no cell outside the group in the region".
      - serious
      - The spare stage adds the strip's clusters to the strip's group; the group stays within the 65% limit.
      - the floorplan check on the placed and final databases
-     - ``scripts/check_floorplan`` passes on run 13's placed and final databases: the strip's 12 clusters are in its group, no other cell lies in the region, region utilisation 15.0%; ``scripts/check_spares`` checks the strip's spares against the group
+     - ``scripts/check_floorplan`` passes on run 13's placed and final databases: the strip's 12 clusters are in its group, no other cell lies in the region, region utilisation 15.0%; ``scripts/check_spares`` checks the strip's spares against the group. Both pass on run 14's final database (release 1.2), region utilisation 17.2%.
    * - DR-19
      - A trial that wires a spare flop and gate as a new enable changes function under a frozen RTL, and equivalence and RTL match then fail at the new register.
      - serious

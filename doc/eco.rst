@@ -168,7 +168,13 @@ It passed the incremental result; on run 12's whole re-route it failed ``placeme
 A held clock keeps the routing stage's clock: on run 12's routed database the clock report read 80.3 ps of skew at FF, over the 80 ps bound, and 72.7 ps after the whole re-route.
 
 On run 13's routed database the incremental route did not complete: 30 minutes into the detailed route it stopped on a scan flop's ``SE`` pin without an access point (DRT-1231), next to a held clock pin, and a second try after that net's wire was removed stopped on the held clock nets' guides (DRT-0218).
-Run 13's routed database also reads 81.2 ps of skew at FF, so a held clock could not meet the bound.
+The cause, read on run 14's routed database (the same as run 13's from synthesis to routing) and in the router's source, not watched in a router debug session: the router cuts wires where a worker's box ends, and its detailed route left 76 wire ends on the M2 shape of a flop pin (SI 32, SE 25, D 18, one A pin), each on a cell edge and off every access point of its pin.
+Run 13's ``SE`` pin is one of them, at the same coordinates.
+A worker whose box ends there picks the pin up through that wire end, finds none of the pin's access points inside its box, and stops with DRT-1231.
+Holding the clock nets does not cause it: with all 2,027 clock nets held, the router's pin access left no pin without an access point that its wire lands on.
+A scan before each detailed route for such wire ends, with their nets' wires removed so that they are routed again, took one trial round on run 14's routed database through the point where run 13 stopped (0 router violations, 0 clock nets moved, 76 nets routed again for wire ends, 54 signal nets moved by the router); the round's own route left 30 new such ends.
+That trial's second round did not complete (its session was stopped for memory beside the release runs), and the scan is not part of the flow: it reads the router's access points from memory by their layout, which the tool's bindings do not return.
+Run 13's and run 14's routed databases also read 81.2 ps of skew at FF, so a held clock could not meet the bound without the flavour ECO (``doc/flow.rst``, Flavour ECO).
 The flow's closure ECO therefore keeps ``whole``; the incremental route serves a metal-only ECO on a released database, where the clock must not move.
 
 Procedure for a metal-only ECO

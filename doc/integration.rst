@@ -418,19 +418,19 @@ The scan DEF names only the flops; the buffers on the chain paths (port buffers,
      - Parity at the scan output
      - Buffers on the path
      - Source
-   * - 0
-     - 951
+   * - 7, 15
+     - 959
      - odd
-     - 103
-     - run 12
-   * - 1 to 15
-     - 952
+     - 26 each
+     - run 14 (release 1.2)
+   * - the other 14
+     - 958
      - even
-     - 21 to 68
-     - run 12
+     - 17 to 107
+     - run 14 (release 1.2)
 
 No chain has an inverter.
-In shift, ``tst_scan_en`` at 1 reaches SE at 1 on all 15,231 scan flops and opens all 1,139 clock gates; ``tst_mode`` is 1.
+In shift, ``tst_scan_en`` at 1 reaches SE at 1 on all 15,330 scan flops, the 99 spare flops included, and opens all 1,139 clock gates; ``tst_mode`` is 1 (run 14).
 
 ``flow/views_scan_readback.py`` reads the view back into ``scan_readback.txt``:
 
