@@ -368,6 +368,54 @@ drc_draws: $(BUILD_DIR)/final.gds
 	! scripts/drc_windows $(BUILD_DIR)/final.gds $(BUILD_DIR)/drc_duplicate > $(BUILD_DIR)/drc_windows_bad.txt
 	grep -q "^DRC WINDOWS FAIL: .*squares hold two windows of one draw" $(BUILD_DIR)/drc_windows_bad.txt
 
+# the metal-only trial of release 1.2 on a copy of the final database: spare
+# cells joined by metal alone, and only the edited nets routed, with the clock
+# nets held (flow/eco_trial.tcl, doc/eco.rst); extraction, GDS, clock report
+# and the spare and floorplan checks on its result
+TRIAL_DIR := $(BUILD_DIR)/trial
+TRIAL_SIGNOFF_CHECKS := frozen,equiv,rtl,gatesim,bench,slack,routing,drc,lvs
+
+.PHONY: trial trial_signoff
+trial: $(TRIAL_DIR)/eco_trial.gds $(TRIAL_DIR)/eco_trial_clock.rpt
+	scripts/check_spares $(TRIAL_DIR)/eco_trial.odb
+	scripts/check_floorplan $(TRIAL_DIR)/eco_trial.odb
+
+# final.spef comes with route_timing.rpt
+$(TRIAL_DIR)/eco_trial.odb: $(BUILD_DIR)/final.odb $(BUILD_DIR)/route_timing.rpt $(SDC_DEPS) flow/settings.tcl \
+		flow/eco_trial.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/clock_settings_trunk.tcl flow/clock_route_rules.tcl
+	@mkdir -p $(TRIAL_DIR)
+	$(call run,trial,TRIAL_DIR=$(TRIAL_DIR) TRIAL_START=$(BUILD_DIR)/final.odb TRIAL_SPEF=$(BUILD_DIR)/final.spef \
+		$(OPENROAD) flow/eco_trial.tcl)
+
+$(TRIAL_DIR)/eco_trial.gds: $(TRIAL_DIR)/eco_trial.odb flow/stream_gds.py
+	$(call run,trial_gds,$(PYTHON_EXE) flow/stream_gds.py $(TRIAL_DIR)/eco_trial.def $@)
+
+# the held clock keeps the release's figures; a bound that the release
+# misses is recorded here and stops nothing, a report without its verdict does
+$(TRIAL_DIR)/eco_trial_clock.rpt: $(TRIAL_DIR)/eco_trial.odb scripts/clock_report
+	$(call run,trial_clock,scripts/clock_report $< $@ $(TRIAL_DIR)/eco_trial.spef || grep -q '^CLOCK REPORT FAIL: ' $@)
+
+# the trial's sign-off against the release's final database; first the
+# frozen check must fail on a trial with a taken spare moved one site, and on
+# one with a cell added (design review DR-16)
+trial_signoff: trial
+	mkdir -p $(TRIAL_DIR)/bad_move $(TRIAL_DIR)/bad_add
+	DATABASE=$(TRIAL_DIR)/eco_trial.odb OUTPUT=$(TRIAL_DIR)/bad_move/eco_trial.odb \
+		$(OPENROAD) tests/cases/eco_trial/move_spare.tcl > $(TRIAL_DIR)/bad_move.log 2>&1
+	! signoff run signoff/eco_trial.toml --only frozen -D layout=$(BUILD_DIR) -D trial=$(TRIAL_DIR)/bad_move \
+		--out build/signoff/eco_trial_bad_move > $(TRIAL_DIR)/bad_move_signoff.log 2>&1
+	grep -q '^SIGNOFF FAIL' $(TRIAL_DIR)/bad_move_signoff.log
+	grep -A1 '"name": "placement"' build/signoff/eco_trial_bad_move/report.json | grep -q '"status": "fail"'
+	grep -A1 '"name": "base_layers"' build/signoff/eco_trial_bad_move/report.json | grep -q '"status": "fail"'
+	DATABASE=$(TRIAL_DIR)/eco_trial.odb OUTPUT=$(TRIAL_DIR)/bad_add/eco_trial.odb \
+		$(OPENROAD) tests/cases/eco_trial/add_cell.tcl > $(TRIAL_DIR)/bad_add.log 2>&1
+	! signoff run signoff/eco_trial.toml --only frozen -D layout=$(BUILD_DIR) -D trial=$(TRIAL_DIR)/bad_add \
+		--out build/signoff/eco_trial_bad_add > $(TRIAL_DIR)/bad_add_signoff.log 2>&1
+	grep -q '^SIGNOFF FAIL' $(TRIAL_DIR)/bad_add_signoff.log
+	grep -A1 '"name": "base_layers"' build/signoff/eco_trial_bad_add/report.json | grep -q '"status": "fail"'
+	signoff run signoff/eco_trial.toml --only $(TRIAL_SIGNOFF_CHECKS) -D layout=$(BUILD_DIR) -D trial=$(TRIAL_DIR) \
+		-j $(THREADS) --out build/signoff/eco_trial
+
 # the test that CI runs on every landing
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants,faults
 
