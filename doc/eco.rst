@@ -188,6 +188,31 @@ No tool here computes a functional patch, so the patch is made by hand from a re
 #. Take each changed register's fan-in cone in the new netlist, back to registers and ports that both netlists share, and write it in the spare kinds of one cluster: NAND2, NOR2, inverters, AOI21, OAI21, AO21, OA211, XOR2, XNOR2, AO22 as a multiplexer, buffers and the HB delay cells. A new register takes a spare flop; it is already scanned and on a clock leaf.
 #. Map each cone onto the nearest clusters with free cells of the kinds it needs (``scripts/check_spares`` prints the spares already taken). Keep each new wire within 30 um where the path has less than 50 ps of slack at SS.
 #. Write the edits as a script in the form of ``flow/eco_trial.tcl``: take each spare's inputs off their tie nets, connect the cone, move the loads. The script adds, removes, moves and resizes no cell.
-#. Route only the edited nets (the incremental route of the ECO stage, with the clock nets held by ``flow/eco_hold.tcl``, as ``flow/eco_trial.tcl`` does), extract in a session of its own, and stream the GDS.
+#. Route only the edited nets with every other net held as a special net (``flow/eco_hold.tcl``, as ``flow/eco_trial.tcl`` does), extract in a session of its own, and stream the GDS.
 #. Run the clock report at SS, TT and FF, ``scripts/check_spares`` and ``scripts/check_floorplan`` on the result.
 #. Run the whole sign-off with a ``[frozen]`` block against the released final database keeping ``base_layers``, ``placement`` and ``clock_tree``, with no exception (design review DR-16), and ``files.synth`` the new netlist. A change of function needs its own release: record it with ``--record``, release it with ``--release``, and tag it.
+
+Rehearsal
+---------
+
+``make trial`` runs ``flow/eco_trial.tcl`` on a copy of the final database; ``make trial_signoff`` runs the trial's sign-off (``signoff/eco_trial.toml``) after its two bad cases.
+The trial keeps function (design review DR-19) and is not released:
+
+* two spare inverters of cluster ``spare_c034`` in series take every load of the net driven by ``u_bank1/u_m1_1/_1521_/Y``;
+* the cluster's spare flop ``spare_c034_sdfh_1`` becomes a clone of ``u_bank1/e_word[4]``: ``D`` from the register's ``D`` net, and part of the register's ``QN`` loads on its own ``QN`` net, which also carries its scan chain to the next flop; its ``CLK``, ``SE`` and ``SI`` pins stay as the release made them.
+
+The script adds, removes, moves and resizes no cell; it takes each used spare input off its own tie net, whose tie then drives that net alone.
+It holds every net but the edited ones as a special net during the detailed route, so the router can move no other wire, and it compares every net's shapes before and after.
+
+Run 14 (release 1.2's final database, in a folder of its own, 4 threads; the Makefile's rules of commit b5fb1fe by hand with the same settings):
+
+* cells taken: 3 (``spare_c034_inv_1``, ``spare_c034_inv_2``, ``spare_c034_sdfh_1``); 3 ties left driving their own net alone;
+* nets edited: 9; nets moved by the router besides them: 0 (0 clock; 81,832 nets held); router violations: 0; nets without a wire: 0; 362 s;
+* slack of the whole design before and after: setup +5.7 ps at SS, hold +1.1 ps at FF, unchanged; on the trial's own paths the worst setup at SS is +435.4 ps and the worst hold at FF +56.4 ps (the clone's ``D``);
+* ``scripts/clock_report`` on the trial with its own SPEF: CLOCK REPORT PASS, 335.1/73.6 ps at SS, 269.5/68.2 ps at TT, 235.1/73.6 ps at FF, the release's figures;
+* ``scripts/check_spares``: every item passes, 3 spares taken.
+
+Its sign-off (``signoff/eco_trial.toml``, frozen against the release's ``final.odb``): frozen passes (7 of 7 items: base layers, placement, clock tree, and V7 to M9 unchanged) and bench passes.
+The run was stopped for memory beside the release runs before equiv, rtl, gatesim, slack, routing, drc and lvs reported, so the trial is not signed off.
+The frozen check fails on the two bad cases, on development trial databases made from a copy of run 14's routed database: a taken spare moved by one site fails ``base_layers`` and ``placement``; an added buffer fails ``base_layers``.
+
