@@ -112,7 +112,7 @@ The state column says what that test or run has shown so far; the README gives t
      - serious
      - The trial's ``[frozen]`` block has no exception; one negative trial moves a spare cell, another adds a cell.
      - the trial's frozen check, passing on the trial and failing on both negative trials
-     - open: the trial has not been recorded on a database with spares
+     - open: on release 1.2's final database (run 14) the trial's frozen check passes (7 of 7 items, no exception); on development trials from run 14's routed database it fails on a moved spare (``base_layers``, ``placement``) and on an added cell (``base_layers``). ``make trial_signoff``, which requires both failures, has not run as a whole.
    * - DR-17
      - Routing a few changed nets on the routed block also moves neighbouring nets and the clock trunk, and FIXED wires and ``dont_touch`` do not stop it; insertion is 338.6 of 350 ps at SS in release 1.1 and no sign-off check judges it.
      - serious
@@ -130,7 +130,7 @@ The state column says what that test or run has shown so far; the README gives t
      - serious
      - The trial keeps function: a spare inverter pair in a non-critical net and a spare flop as a clone of an existing register. The functional change comes as its own release with resynthesised RTL.
      - the trial's sign-off with frozen, equiv, rtl, gatesim, bench, slack, routing, drc and lvs
-     - open: the trial has not been recorded on a database with spares
+     - open: on release 1.2's final database (run 14) the trial took 3 spares and 9 nets, the router moved no other net, and slack and the clock report are the release's; its sign-off gave frozen, bench, equiv, rtl, gatesim and lvs PASS; slack, routing and drc have not run on it.
    * - SR-1
      - A syndrome beat taken in IDLE starts LOADING one cycle before the read channel's parameter write, which then waits forever with the LLRs queued behind it.
      - high

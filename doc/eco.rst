@@ -212,7 +212,8 @@ Run 14 (release 1.2's final database, in a folder of its own, 4 threads; the Mak
 * ``scripts/clock_report`` on the trial with its own SPEF: CLOCK REPORT PASS, 335.1/73.6 ps at SS, 269.5/68.2 ps at TT, 235.1/73.6 ps at FF, the release's figures;
 * ``scripts/check_spares``: every item passes, 3 spares taken.
 
-Its sign-off (``signoff/eco_trial.toml``, frozen against the release's ``final.odb``): frozen passes (7 of 7 items: base layers, placement, clock tree, and V7 to M9 unchanged) and bench passes.
-The run was stopped for memory beside the release runs before equiv, rtl, gatesim, slack, routing, drc and lvs reported, so the trial is not signed off.
+Its sign-off (``signoff/eco_trial.toml``, frozen against the release's ``final.odb``): frozen passes (7 of 7 items: base layers, placement, clock tree, and V7 to M9 unchanged) and bench passes; the run was then stopped for memory beside the release runs.
+A second run with ``--only equiv,rtl,gatesim,lvs`` passed all four (equiv 6 of 6 items, rtl 7 of 7, gatesim 22 of 22, lvs 7 of 7).
+Slack, routing and drc have not run on the trial, so it is not signed off.
 The frozen check fails on the two bad cases, on development trial databases made from a copy of run 14's routed database: a taken spare moved by one site fails ``base_layers`` and ``placement``; an added buffer fails ``base_layers``.
 

@@ -135,9 +135,19 @@ Runs
      - 0
      - not run
      - 11,301.1 routed
+   * - 14
+     - 3d79043 to a9ab79a
+     - every stage rebuilt from an empty build folder in a clean clone at a new path, with the spares, a three-round ECO and the flavour ECO; views, the whole sign-off and the release run; SIGNOFF PASS; record ``r14_release_1_2.rst``
+     - +5.7 slow (sign-off, every mode)
+     - 0
+     - +20.8 slow, +1.2 fast (sign-off, every mode)
+     - 0
+     - 0 violations (sign-off drc on 252 of 1,260 windows), routing and lvs pass
+     - 11,301.4 routed
 
 Release 1.0 is run 11; its release run is recorded in ``release_1_0.rst``.
 Release 1.1 is run 12, recorded in ``r12_release_1_1.rst``.
 Run 13 is the first build of release 1.2's flow, with spare cells; it is not a release.
+Release 1.2 is run 14, recorded in ``r14_release_1_2.rst``.
 
 WNS and TNS are setup figures at the slow corner; runs 1 to 3 have an ideal clock.
