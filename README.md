@@ -17,7 +17,7 @@ Run 14's placement: the 19 macros by BIST number, bank and store, the standard c
 Release 1.2 is run 14: every stage rebuilt from an empty build folder in a clean clone at a new path, with the spare cells of `flow/spares.tcl`, a three-round ECO and the flavour ECO of `flow/vt_eco.tcl`.
 `make signoff` at commit a9ab79a passed its project checks (four-state reset check, scan flush, clock report); its `signoff run --record` was stopped by the kernel's OOM killer after 25 checks, and the same command run again on the same database gave SIGNOFF PASS (29 checks passed, `signoff/pending` empty) in func, bist, shift and capture and wrote `runs/signoff.csv`.
 `make views` then built and read back every view; the release run `signoff run signoff/woad_tpr.toml --release` on the same database gave SIGNOFF PASS (30 checks passed, the record check's figures within their tolerance of `runs/signoff.csv`).
-The tag `v1.2` marks the commit that records the release.
+The tag `v1.2` marks commit 7c27581, which records the release.
 Every figure in the table below comes from run 14 (flow of commit a9ab79a, sign-off at commit a9ab79a) unless its source names another; the run record is `runs/r14_release_1_2.rst`.
 Release 1.2 is ready for a metal-only ECO on its spares (`doc/eco.rst`); the rehearsal of such an ECO is open (below).
 
