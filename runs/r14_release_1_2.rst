@@ -19,7 +19,7 @@ What was run
 #. ``make views`` in the same clone, beside the sign-off; its readback ran on the first sign-off run's timing facts and again on the second's.
 #. ``scripts/bist_fault -n build/woad_tpr/final.v`` with the clean and planted cases.
 #. Further draws of the sign-off's DRC (``signoff run ... --only drc --seed N -j 2``), beside the other runs.
-#. ``bash .ci/run`` in clean clones of commits efbb741 and a9ab79a with an empty HOME: ``CI PASS make ci`` both times.
+#. ``bash .ci/run`` in clean clones of commits efbb741, a9ab79a and 9d6149f with an empty HOME: ``CI PASS make ci`` each time; later commits change only documents and run records.
 
 Rebuild against run 13
 ----------------------
