@@ -51,7 +51,8 @@
       "+test=errors",
       "+test=overlap",
       "+test=bist",
-      "+test=reset"
+      "+test=reset",
+      "+test=bist_read"
     ]
   },
   "spec": "doc/specification.rst",

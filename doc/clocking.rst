@@ -70,7 +70,9 @@ Clock gates
 
 Clock gating is on the datapath registers only, through ``tpr_icg``, which wraps the kit's ICG cell.
 Each gate is a leaf: it drives its flops with no buffer below it, and no gate stands above another. The tree clones each gate by location to at most 16 flops within 20 um.
-Each enable is the register's functional enable OR BIST running OR reset, so BIST and reset reach every gated register whatever the slot count.
+Each enable is the register's functional enable OR reset.
+The gates of the banks, the collars' write data, the syndrome select, the hub and the egress bus stages and buffer also open while BIST runs, so BIST and reset reach those registers whatever the slot count.
+The gates of the egress output register and skid entry, the ingress buffer and the configuration registers do not, since their registers hold packets and responses that must hold during BIST (the pipeline document, Clock gating).
 The gate's test enable is ``tst_scan_en``, so the clock passes in shift.
 
 Reset

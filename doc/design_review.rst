@@ -26,7 +26,7 @@ The state column says what that test or run has shown so far; the README gives t
    * - DR-2
      - Idle banks' clock gates stay shut in BIST and reset, so their collars never run and their macros read as good.
      - high
-     - Leaf gates only; each enable is function OR BIST OR reset.
+     - Leaf gates only; each enable of the banks' registers is function OR BIST OR reset.
      - bench run ``bist`` (BIST after a pass with n = 1); fault ``idle_bank_cell``
      - passes; the fault fails the bench
    * - DR-3

@@ -275,7 +275,9 @@ Clock gating
 ------------
 
 Every datapath register of these units is behind a leaf ``tpr_icg`` driving at most 32 flops, with no gate above another.
-The enable is the register's function OR ``bist_active`` OR ``rst``, and the test enable is ``tst_scan_en``.
+The enable is the register's function OR ``rst``, OR ``bist_active`` where the table says so; the test enable is ``tst_scan_en``.
+``bist_active`` opens only gates whose registers hold nothing that is needed after or during a BIST run.
+The egress output register and skid entry hold a configuration response, which is answered during BIST and must hold while ``rc_out_ready`` is low, so ``bist_active`` is not in their enables.
 The banks use their registered copy of ``bist_active``.
 
 .. list-table::
@@ -285,50 +287,62 @@ The banks use their registered copy of ``bist_active``.
      - Bits at 16 lanes
      - Gates
      - Function enable
+     - ``bist_active``
    * - bank LLR input data
      - 64
      - 2
      - an LLR beat for this slot
+     - yes
    * - bank V
      - 80
      - 3
      - stage V valid, active slot only
+     - yes
    * - bank X2
      - 64
      - 2
      - stage X2 valid, active slot only
+     - yes
    * - bank 0 m0 register
      - 256
      - 8
      - egress read data arriving, or stage V of word 0 in the final set-1 phase at 16 lanes
+     - yes
    * - bank beat register
      - 64
      - 2
      - a prior beat being sent
+     - yes
    * - hub X1, C1, C2, each slot
      - 80, 64, 64
      - 3, 2, 2
      - the stage's valid and the slot active
+     - yes
    * - syndrome select
      - 16
      - 1
      - select valid
+     - yes
    * - egress bus stages
      - 4 x 64
      - 8
      - incoming valid
+     - yes
    * - egress buffer
      - 16 x 64
      - 32
      - a write to the entry
+     - yes
    * - egress output register
      - 64
      - 2
      - the output register loads
+     - no
    * - egress skid entry
      - 64
      - 2
      - a beat pushed while the output register holds an untaken beat
+     - no
 
 Control registers (valids, counters, credits, states) are not gated and are reset.
 Data registers are not reset.

@@ -118,6 +118,12 @@ Runs
        After each of the last four resets a PARAM read and set 0 of the next pass are offered; a clean pass of case ``second`` ends the run.
      - The outputs in each reset and the first transfer after it, PARAM at its reset value, STATUS LOADING with no loaded flag and no BIST result after each reset, ERRORS 0 after the reset that followed the error, BIST_FAIL 0 after the reset in BIST, STATUS RUNNING and DRAINING before the resets there, and the clean pass's priors.
 
+   * - ``+test=bist_read``
+     - Three STATUS reads with ``rc_out_ready`` held low over their responses.
+       The first response's header is stalled on ``rc_out`` and its data beat waits in the skid entry when ``tst_bist_start`` rises; the stall ends 13 cycles later, in BIST.
+       In a BIST by packet, a read whose header is stalled for at least 6 cycles, then a read whose data beat is stalled for 6 cycles after its header is transferred.
+     - ``rc_out`` holds every stalled beat (the hold monitor of every run), the first read returns IDLE and the other two BIST, no data beat is taken while stalled, both runs end with STATUS BIST done.
+
 Failing BIST run
 ----------------
 

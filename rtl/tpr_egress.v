@@ -320,8 +320,10 @@ module tpr_egress #(
     assign drain_done = drain_done_q;
     assign resp_taken = resp_taken_q;
 
-    wire out_enable = out_load | bist_active | rst;
-    wire skid_enable = skid_load | bist_active | rst;
+    // no bist_active here: a configuration response is answered during BIST
+    // and must hold in these registers while rc_out_ready is low
+    wire out_enable = out_load | rst;
+    wire skid_enable = skid_load | rst;
 
     generate
         for (chunk = 0; chunk < 2; chunk = chunk + 1) begin : g_out

@@ -1529,6 +1529,73 @@ module woad_tpr_tb;
       check_map(case_param[index] & PARAM_MASK, STATUS_DONE, "after a clean BIST following a failed one");
     endtask
 
+    // waits for a response header on rc_out, offered or transferred
+    task wait_response_header(input string what);
+      int waited = 0;
+      while (!(rc_out_valid === 1'b1 && rc_out_data[63:56] == 8'h83)) begin
+        @(tick);
+        waited++;
+        if (waited > 200) abort($sformatf("%s: no response header within 200 cycles", what));
+      end
+    endtask
+
+    // configuration responses stalled on rc_out around and during BIST; the
+    // hold monitor checks every stalled cycle and egress_beat the response
+    task test_bist_read();
+      int tag;
+      int rises;
+      int packet;
+      int waited;
+      watchdog_cycles = 30000;
+      apply_reset(1, -1);
+      wait_cycles(8);
+
+      // a response in the output stage when BIST starts: header stalled on
+      // rc_out, data beat in the skid entry, tst_bist_start raised under them
+      rises = done_rises;
+      out_force_low = 1'b1;
+      tag = send_read(ADDR_STATUS, 64'(STATE_IDLE), ALL, 1'b0, "STATUS read stalled across the start of BIST");
+      wait_response_header("STATUS read stalled across the start of BIST");
+      bist_pin_request = 1'b1;
+      step();
+      wait_cycles(12);
+      out_force_low = 1'b0;
+      wait_response(tag);
+      bist_pin_request = 1'b0;
+      check_status(STATE_BIST, '0, ALL, "during BIST by pin");
+      wait_done_rise(rises + 1, BIST_BOUND + 100, "BIST by pin under a stalled response");
+      check_status(STATE_IDLE, STATUS_DONE, ALL, "after BIST by pin");
+
+      // during BIST by packet, a read whose header is stalled
+      rises = done_rises;
+      packet = send_bist();
+      wait_packet(packet, 100, "BIST-start packet");
+      wait_cycles(20);
+      out_force_low = 1'b1;
+      tag = send_read(ADDR_STATUS, 64'(STATE_BIST), ALL, 1'b0, "STATUS read during BIST, header stalled");
+      wait_response_header("STATUS read during BIST, header stalled");
+      wait_cycles(6);
+      out_force_low = 1'b0;
+      wait_response(tag);
+
+      // during the same run, a read whose data beat is stalled
+      tag = send_read(ADDR_STATUS, 64'(STATE_BIST), ALL, 1'b0, "STATUS read during BIST, data stalled");
+      waited = 0;
+      while (!(response_sequence.exists(tag))) begin
+        @(tick);
+        waited++;
+        if (waited > 200) abort("STATUS read during BIST, data stalled: no response header within 200 cycles");
+      end
+      out_force_low = 1'b1;
+      wait_cycles(6);
+      if (response_data.exists(tag)) fail("STATUS read during BIST, data stalled: data beat taken while rc_out_ready was low");
+      out_force_low = 1'b0;
+      wait_response(tag);
+      if (done_rises != rises) fail("BIST ended before the stalled reads were answered");
+      wait_done_rise(rises + 1, BIST_BOUND + 100, "BIST by packet with stalled reads");
+      check_status(STATE_IDLE, STATUS_DONE, ALL, "after BIST by packet");
+    endtask
+
     task test_reset();
       int index [4];
       int packet;
@@ -1624,6 +1691,7 @@ module woad_tpr_tb;
         "overlap": needed = '{"main", "second"};
         "bist": needed = '{"one_slot"};
         "reset": needed = '{"main", "noisy", "second"};
+        "bist_read": needed = '{};
         default: abort({"unknown test ", test_name});
       endcase
       foreach (needed[i]) load_case(needed[i], loaded);
@@ -1639,6 +1707,7 @@ module woad_tpr_tb;
         "overlap": test_overlap();
         "bist": test_bist();
         "reset": test_reset();
+        "bist_read": test_bist_read();
         default: ;
       endcase
       finish_run();
