@@ -160,7 +160,7 @@ Cycle S holds the ``start`` pulse, and operation k (k = 0 to 7,679) reaches the 
      - ``done`` high, ``bist_active`` low; every fail bit and first failing row final
 
 A run takes 7,686 cycles from ``start`` to ``done``.
-The interface allows 12,000 cycles from the accepted request to ``tst_bist_done``, which leaves ``tpr_cfg`` and the ingress over 4,000 cycles.
+The interface allows 12,000 cycles from a request taken in IDLE to ``tst_bist_done``, which leaves ``tpr_cfg`` and the ingress over 4,000 cycles.
 The five cycles from the last operation at ``tpr_bist`` to ``done`` are the bank's broadcast register, the collar's input registers, the macro, the read register and the compare.
 
 Collar
@@ -295,7 +295,7 @@ The third patch finds its macros from the instance's hierarchical name, read wit
 It shows that bank 2's collars run in BIST whatever the slot count.
 The reference model's ``run_bist`` gives the same first failing rows for these faults.
 
-Raising ``tst_mode`` during a run also makes every macro fail, because the operations of those cycles reach no macro.
+Raising ``tst_mode`` during a run loses the operations of those cycles, so a macro fails only where a later read sees the loss, and the results of that run are not valid.
 
 Planted faults on RTL and netlist
 ---------------------------------

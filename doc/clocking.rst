@@ -31,8 +31,11 @@ Wires:
 * Every clock net above the leaves routes on M6 and M7 (``set_routing_layers -clock M6-M7``).
   The global router applies the clock range only to clock nets that clock no register or macro directly, so the leaf nets take the signal range and reach the flops' M1 pins.
   The rule is on the 25 long nets only: with it on all 494 nets above the leaves the global router looped, dropping it from one cluster net every 50 iterations.
-* The tree and its repair estimate clock wires at 2.51 ohm/um and 0.245 fF/um: the platform's M7 resistance at 0.032 um (12.53 ohm/um) scaled to 0.160 um, and M6's minimum-width capacitance (0.176 fF/um) with about 0.07 fF/um for the added width.
-  The kit's extraction rules hold one width a layer (M6 0.032 um, 11.88 ohm/um), so extraction gives the wide wires their minimum-width resistance; the tree is cell-dominated, and its global-route estimate at the platform's layer values is 304.0 ps and 73.9 ps at SS against 314.2 ps and 75.3 ps at the rule's (run 9 trial).
+* The tree and its repair estimate every clock net above the leaves at 6.6 ohm/um and 0.245 fF/um (``flow/clock_settings_trunk.tcl``).
+  The kit's extraction rules hold one width a layer (M6 0.032 um, 11.88 ohm/um), so extraction gives the 0.160 um wires their minimum-width resistance, not the 2.51 ohm/um that scaling M7's 12.53 ohm/um to the width gives.
+  Run 9's tree, balanced at 2.51 ohm/um, read 116 ps of skew extracted against 61.5 ps estimated; at 6.6 ohm/um the estimate of that tree meets its extracted latest arrival.
+  A tree rebalanced by a review or an ECO uses 6.6 ohm/um.
+  The capacitance is M6's minimum-width figure (0.176 fF/um) with about 0.07 fF/um of plate capacitance for the added width.
 
 ``flow/clock_report.tcl`` gives each corner's arrivals, insertion, skew, flop spread, gate and macro offsets and the worst clock-pin slew (with the count over 60 ps at TT); ``flow/clock_segments.tcl`` gives the latest flop's delay by segment, and ``flow/tree_image.py`` draws the tree over the floorplan.
 ``scripts/clock_report`` gives the same figures on the extracted routed database.

@@ -217,6 +217,7 @@ The first register has no other load, so that it can be placed at the pin on the
 A request is that edge or ``bist_request``.
 A request sets ``bist_pending`` and clears ``tst_bist_done`` and ``tst_bist_fail`` at the end of its cycle.
 ``bist_pending`` is cleared by the move from IDLE to BIST.
+A request in the cycle of that move keeps ``bist_pending`` set, and counts as a request during the run.
 
 ``tpr_bist``'s ``done`` pulse is registered once, and the collars' ``bist_fail`` and ``bist_first_row`` are taken in that next cycle, when the last compare has reached them.
 The results are latched into 19 fields of 9 bits (fail bit, then first failing row), behind seven ``tpr_icg`` gates that open only then and during reset.

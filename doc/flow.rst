@@ -209,7 +209,7 @@ Clock tree
 The tree is the scripted trunk of the clocking plan; the clock and reset plan describes its levels, its wires and its bounds.
 Three stages build it and its repair; each reads both corners (the platform's SS Liberty files of the three threshold voltages as ``slow``, its FF files as ``fast``, each with the macro's Liberty).
 
-#. ``tree`` (``flow/cts_trunk.tcl``): the trunk, feeds, clusters and leaves by script, balanced at the slow corner with placement parasitics and the tree's wires at 2.51 ohm/um and 0.245 fF/um; the cells made for the west strip's units join its fence (``flow/region_join.tcl``).
+#. ``tree`` (``flow/cts_trunk.tcl``): the trunk, feeds, clusters and leaves by script, balanced at the slow corner with placement parasitics and the tree's wires at the clock-wire estimate of the clock and reset plan, Tree; the cells made for the west strip's units join its fence (``flow/region_join.tcl``).
    ``tree.rpt`` gives the gates, clones, leaf buffers, spans and each balance round.
 #. ``scan_order`` (``flow/scan_order.tcl``): the chains are stitched again so that each clock leaf's flops run in sequence (see Scan chains).
 #. ``cts`` (``flow/cts_repair.tcl``): ``clock_tree_built`` is set to 1 and the flow SDC is read again, so the port budgets count from the mean register arrival; clocks are propagated.

@@ -464,7 +464,7 @@ Memory BIST
 -----------
 
 BIST is started by a BIST-start packet on the read channel (header type 0x04, no payload) or by a rising edge of ``tst_bist_start``.
-``tst_mode`` and ``tst_scan_en`` must be held low throughout the run, as in func mode: raising ``tst_mode`` during a run makes every macro fail.
+``tst_mode`` and ``tst_scan_en`` must be held low throughout the run, as in func mode: raising ``tst_mode`` during a run loses the operations of those cycles, and the results of that run are not valid.
 All 19 macros are tested in parallel by March C- on solid and checkerboard backgrounds and an address-decoder pass, 7,680 operations.
 
 ``tst_bist_done`` falls in the cycle after a request is accepted and rises when the results are final; ``tst_bist_fail`` is then the OR of the 19 fail bits.

@@ -234,6 +234,10 @@ Prior beat b of slot f carries the priors of bits 16b to 16b+15, laid out as the
 A pass sends one prior packet for each active slot, in slot order 0, 1, 2.
 The egress arbitrates by whole packet.
 A configuration response waits for the prior packet in flight to end and then goes out ahead of the next prior packet.
+A prior packet whose header the egress has started by the cycle in which the read is taken (the cycle after the read's header is transferred, if it does not wait) goes first.
+With ``rc_out_ready`` high, that header is on ``rc_out`` by the next cycle.
+While ``rc_out_ready`` is high, the packets of slots 1 and 2 send one beat a cycle.
+Slot 0's packet trails the set-1 writes and can pause (8 cycles after its fourth payload beat at 16 lanes).
 ``rc_out_last`` is high on the last beat of each packet.
 
 Syndrome port
@@ -330,6 +334,7 @@ What each state takes:
 
 A latched BIST request runs as soon as the engine returns to IDLE, before any beat of a new pass is taken.
 A request accepted while BIST runs keeps ``tst_bist_done`` low at the end of that run, and runs next.
+A request in the cycle of the move from IDLE to BIST counts as a request during that run.
 A configuration read waits at its header while an earlier response has not yet gone out.
 The ingress takes packets in order, so a read that follows a held packet waits with it.
 A BIST-start packet that waited at its header and a syndrome beat of the next pass can meet in the first IDLE cycle.
@@ -588,7 +593,8 @@ Each macro has a sticky fail bit and keeps the first failing row, the row of its
 The first failing row of a macro that has not failed reads 0.
 ``tst_bist_done`` rises when BIST ends and stays high until the next request is accepted.
 ``tst_bist_fail`` is high while ``tst_bist_done`` is high and some macro's fail bit is set.
-BIST takes at most 12,000 cycles from the accepted request to ``tst_bist_done``.
+A request taken in IDLE reaches ``tst_bist_done`` within 12,000 cycles.
+A latched request, or one made during a run, starts its run when IDLE returns.
 BIST overwrites every memory, so LLRs and syndromes are loaded again after it.
 A reset during BIST ends it and clears its results.
 

@@ -242,8 +242,8 @@ Credits go back as one bit per bank, through the same number of registers.
 
 The egress keeps a buffer of 16 beats and a count of reserved places: the beats in the buffer and those credited but not yet arrived.
 It grants one word credit a cycle to the slot being received while four places are free, so the buffer never overflows, however long ``rc_out_ready`` stays low.
-A credit's round trip is about 15 cycles for bank 2, so 16 places keep the stream at one beat a cycle.
-In simulation a prior packet of 2,049 beats takes 2,058 to 2,059 cycles from the end of the previous one, the difference being the credit round trip at the change of slot.
+A credit's round trip is about 15 cycles for bank 2, so 16 places keep the stream at one beat a cycle once the slot's words are written; slot 0's packet, which trails the set-1 writes, can pause (the interface document, Egress packets).
+In simulation with ``rc_out_ready`` high, at 16 and 64 lanes, slot 1's packet of 2,049 beats ends 2,057 cycles after slot 0's, and slot 2's ends 2,059 cycles after slot 1's.
 Slot f+1 gets credits only once all 2,048 beats of slot f have arrived, so two slots never interleave.
 
 Between packets the egress sends a waiting configuration response (header, then data) first, and otherwise the next prior header once that slot's first beat is in the egress input register or the buffer.
