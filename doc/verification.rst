@@ -199,7 +199,7 @@ Figures
      - ``bist``
      - The larger of two runs: first cycle with ``tst_bist_done`` high minus the first cycle with ``tst_bist_start`` high, and minus the transfer cycle of the BIST-start packet.
 
-``signoff run signoff/woad_tpr.toml --only lock,design,bench,coverage,mutants,faults`` on the current RTL (32 lanes) gave these figures, with all ten runs passing in 10.0 s of simulation (``rtl_simulation_s``), of which ``errors`` takes about 2.2 s:
+``signoff run signoff/woad_tpr.toml --only lock,design,bench,coverage,mutants,faults`` on the current RTL (16 lanes) gave these figures, with all twelve runs passing in 13.9 s of simulation (``rtl_simulation_s``):
 
 .. list-table::
    :header-rows: 1
@@ -209,23 +209,23 @@ Figures
      - Measured
    * - ``prior_latency_cycles``
      - at most 2,080
-     - 1,058
+     - 2,066
    * - ``sector_cycles``
      - at most 2,048
      - 2,048
    * - ``iteration_cycles``
      - recorded
-     - 2,064
+     - 4,096
    * - ``bist_cycles``
      - at most 12,000
-     - 7,691
+     - 7,692
 
 Mutants and coverage
 --------------------
 
 ``signoff run signoff/woad_tpr.toml --only coverage,mutants`` draws its mutants from the RTL.
 A survivor gets a better test; the design is not changed to remove one.
-On the current RTL the runs catch 30 of 30 mutants drawn over all modules and 18 of 20 in control logic, and cover 777 of 779 lines and 354 of 355 branches.
+On the current RTL the runs catch 30 of 30 mutants drawn over all modules and 18 of 20 in control logic, and cover 784 of 786 lines and 377 of 378 branches.
 These tests answer earlier survivors:
 
 .. list-table::
