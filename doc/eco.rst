@@ -1,10 +1,10 @@
 Woad-TPR engineering change orders
 ==================================
 
-Release 1.2 makes ``woad_tpr`` ready for a change after the base layers are fixed: a metal-only ECO.
+From release 1.2, ``woad_tpr`` is ready for a change after the base layers are fixed: a metal-only ECO.
 A metal-only ECO can add no cell, so the base layers carry spare cells, and the ECO stage routes only the nets that it changes.
 This document gives the spare-cell plan, the incremental route, the procedure from a changed RTL to a released ECO, and the rehearsal of one.
-The RTL stays frozen at 6b33819; the spare cells are the flow's, not the RTL's.
+The spare cells are the flow's, not the RTL's.
 
 Spare cells
 -----------
@@ -196,6 +196,8 @@ Rehearsal
 ---------
 
 ``make trial`` runs ``flow/eco_trial.tcl`` on a copy of the final database; ``make trial_signoff`` runs the trial's sign-off (``signoff/eco_trial.toml``) after its two bad cases.
+The script names release 1.2's cells and nets, so it runs on release 1.2's final database, built at commit 7c27581 (tag ``v1.2``); on another layout it stops with an error where a named cell, pin or net is missing or is not what the script expects.
+Neither target is part of ``make``, ``make ci`` or a release.
 The trial keeps function (design review DR-19) and is not released:
 
 * two spare inverters of cluster ``spare_c034`` in series take every load of the net driven by ``u_bank1/u_m1_1/_1521_/Y``;

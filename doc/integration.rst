@@ -507,8 +507,8 @@ Power
 -----
 
 VDD and VSS run on every layer from M1 to M9: rails on M1 and M2, straps on M5, sparse straps on M6 and M7, and a mesh on M8 and M9.
-M9 is the feed layer, with 41 straps a net, 1.6 um wide on a 10.8 um pitch.
-The static IR figure assumes a flip-chip feed from bumps on a 50 um array centred on the die, 9 by 6, VDD and VSS alternating, each bump with a 16 um pad that feeds the M9 straps of its rail under it: 117 feed points for VDD and 126 for VSS (``signoff/feed_points.toml``).
+M9 is the feed layer: 81 VDD and 82 VSS straps, 1.6 um wide, each net on a 5.4 um pitch (the power document gives every layer).
+The static IR figure assumes a flip-chip feed from bumps on a 50 um array centred on the die, 9 by 6, VDD and VSS alternating, each bump with a 16 um pad that feeds the M9 straps of its rail under it: 27 bumps and 243 feed points for each net (``signoff/feed_points.toml``).
 A different feed changes the figure.
 
 .. list-table::
