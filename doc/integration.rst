@@ -5,8 +5,9 @@ Woad-TPR integration notes
 These notes give what the chip needs to place, clock, feed, constrain and test it.
 The ports, packets and registers are specified in the Woad-TPR interface; the figures here come from the layout and its sign-off.
 
-Release 1.1 is run 12's final database: every stage rebuilt from an empty build folder with the flow and RTL of release 1.0 (commit adf812d), signed off with the constraints of commit 593f3c6 (``make signoff`` at commit 7999f74: SIGNOFF PASS), with the views built from the same database.
-Run 12 repeats run 11 (release 1.0) in every flow figure that both have, so a figure named run 11 below holds for run 12 too.
+Release 1.3 is run 15's final database: every stage built from an empty build folder with the RTL of commit a1b7132, signed off by ``make signoff`` (SIGNOFF PASS in func, bist, shift and capture) and by the release run, with the views built from the same database.
+Its record is ``runs/r15_release_1_3.rst``; a figure below without a run named is run 15's.
+Releases 1.0 to 1.2 let a configuration response stalled on ``rc_out`` during BIST change under ``rc_out_valid``; release 1.3 holds it (Memory BIST, below).
 
 Views
 -----
@@ -56,7 +57,7 @@ The sign-off's constraints put each port budget against the register whose clock
 The SDC views keep that register, named as the netlist view names it (``u_bank0\/u_llr1\/...``), so that they time the block as the sign-off does; they source no file.
 Each view's header gives the mean register clock arrival and the reference register's early and late arrival at that mode and corner, for a top that gives the budgets as numbers.
 The timer takes the reference register's late arrival for the max side of a port delay and its early arrival for the min side, inputs and outputs alike.
-Release 1.0's views gave each budget as one number, the mean arrival without derates, for both sides; that is why they differed from the sign-off at the ports.
+A top that gives each budget as one number for both sides, such as the mean arrival without derates, does not time the ports as the sign-off does.
 
 The views are read back by the tools of the top:
 
@@ -72,7 +73,7 @@ The views are read back by the tools of the top:
 Outline and pins
 ----------------
 
-The die is 445.824 x 278.640 um, with its origin at the south-west corner (run 11).
+The die is 445.824 x 278.640 um, with its origin at the south-west corner.
 Signals use M1 to M7; M8 and M9 carry power only.
 
 .. list-table::
@@ -100,7 +101,7 @@ Signals use M1 to M7; M8 and M9 carry power only.
      -
 
 The order of the pins along each edge, and each pin's position, are given in the Woad-TPR interface, sections Test pins and pin order and Pin positions.
-The supply pins are the 81 VDD and 82 VSS straps on M9 (run 11, grid B: M8 and M9 every 5.4 um); the abstract has 163 supply pin shapes.
+The supply pins are the 81 VDD and 82 VSS straps on M9 (Power, below); the abstract has 163 supply pin shapes (run 15).
 
 Clock
 -----
@@ -110,7 +111,7 @@ It enters on the west edge at mid-height, beside ``rst_n``.
 The read channel and the buffer manager are balanced to the block's insertion delay, so the top must know it at each corner.
 
 The table gives the insertion delay (the latest clock pin), the skew over every flop, clock-gate and macro clock pin, and the mean arrival at the flops, from ``scripts/clock_report`` on the extracted routed database (arrival midway between early and late).
-The figures are run 11's final database (``make signoff``, commit adf812d) and run 12's, which are the same to 0.1 ps.
+The figures are run 15's final database (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -121,24 +122,24 @@ The figures are run 11's final database (``make signoff``, commit adf812d) and r
      - Mean flop arrival (ps)
      - Source
    * - SS
-     - 338.6
-     - 68.4
-     - 321.9
-     - runs 11 and 12
+     - 335.8
+     - 73.1
+     - 315.2
+     - run 15
    * - TT
-     - 272.4
-     - 66.5
-     - 253.2
-     - runs 11 and 12
+     - 273.0
+     - 65.8
+     - 248.7
+     - run 15
    * - FF
-     - 237.7
-     - 72.7
-     - 214.1
-     - runs 11 and 12
+     - 240.6
+     - 73.9
+     - 211.1
+     - run 15
 
-The bounds are 350 ps of insertion and 80 ps of skew at every corner; run 11 meets both (run 7 read 437.6 ps and 182.4 ps at SS).
-With the 5% late derate of the constraints, the latest clock pin reads 363.9 ps at SS (``route_clock_slow.rpt``); the bound is judged on the underated arrival.
-The clock-pin slew is at most 38.7 ps at TT with extracted parasitics (``route_clock_typical.rpt``, run 11).
+The bounds are 350 ps of insertion and 80 ps of skew at every corner; run 15 meets both.
+The latest clock pin's late arrival, with the 5% late derate of the constraints, is 359.3 ps at SS (``route_clock_slow.rpt``); the bound is judged on the arrival midway between early and late.
+The clock-pin slew is at most 44.3 ps at TT with extracted parasitics (``route_clock_typical.rpt``, run 15).
 
 Port budgets
 ------------
@@ -163,9 +164,9 @@ The least delay is 0 for every port.
      - 470
 
 The constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output, a clock uncertainty of 28 ps for setup and 8 ps for hold, derates of 0.95 and 1.05 on cells and nets, and 0.90 and 1.10 on the macros.
-The sign-off measured the port registers' clock arrival within 23.0 ps of the mean at SS, 28.5 ps at TT and 34.6 ps at FF, against 47.15 ps (runs 11 and 12).
+The sign-off measured the port registers' clock arrival within 27.0 ps of the mean at SS, 21.5 ps at TT and 28.4 ps at FF, against 47.15 ps.
 
-The mean register clock arrival, and the reference register's early and late arrival, of each SDC view (``flow/views_sdc.tcl``, run 12); func, bist, shift and capture give the same:
+The mean register clock arrival, and the reference register's early and late arrival, of each SDC view (``flow/views_sdc.tcl``, run 15); func, bist, shift and capture give the same:
 
 .. list-table::
    :header-rows: 1
@@ -175,22 +176,21 @@ The mean register clock arrival, and the reference register's early and late arr
      - Reference register, early (ps)
      - Reference register, late (ps)
    * - SS
-     - 321.9
-     - 298.3
-     - 345.4
+     - 315.2
+     - 291.3
+     - 339.1
    * - TT
-     - 253.2
-     - 235.2
-     - 271.2
+     - 248.7
+     - 228.8
+     - 268.7
    * - FF
-     - 214.1
-     - 198.2
-     - 229.9
+     - 211.1
+     - 196.5
+     - 225.7
 
-In shift, release 1.0's views read 318.8, 247.5 and 206.7 ps: its constraints held the clock gates' test enable at 1, so the timer with the kit's Liberty passed no clock through the gates and the mean counted only the ungated registers.
-Release 1.1's shift constraints hold the scan flops' ``SE`` pins instead (``doc/constraints.rst``, Case analysis), and the mean counts every register.
+The shift constraints hold the scan flops' ``SE`` pins, not the clock gates' test enable (``doc/constraints.rst``, Case analysis), so the timer passes the clock through the gates and the mean counts every register.
 
-The SDC views' port slacks in func mode, each the sign-off's on the same path (``readback.txt``, run 12; bist, shift and capture have the same hold figures):
+The SDC views' port slacks in func mode, each the sign-off's on the same path (``readback.txt``, run 15; bist, shift and capture have the same hold figures):
 
 .. list-table::
    :header-rows: 1
@@ -202,26 +202,26 @@ The SDC views' port slacks in func mode, each the sign-off's on the same path (`
      - hold to outputs (ps)
      - worst setup / hold over all paths (ps)
    * - SS
-     - 92.0
-     - 13.6
-     - 54.0
-     - 75.8
-     - 0.9 / 13.6
+     - 16.4
+     - 23.3
+     - 96.5
+     - 85.3
+     - 2.3 / 6.3
    * - TT
-     - 191.3
-     - 12.0
-     - 134.3
-     - 36.3
-     - 134.3 / 11.6
+     - 163.5
+     - 15.7
+     - 176.5
+     - 49.0
+     - 163.5 / 3.8
    * - FF
-     - 239.5
-     - 6.2
-     - 185.0
-     - 12.8
-     - 185.0 / 1.7
+     - 233.2
+     - 6.6
+     - 221.0
+     - 18.2
+     - 221.0 / 3.4
 
-The readback compared 668 to 671 port paths a corner in func and bist, 2,946 to 2,949 in shift and, with release 1.2's capture constraints, 33,408 to 33,411 in capture with the sign-off's timing facts; the largest difference was 0.00 ps in every mode and corner.
-Release 1.0's views read -3.0 ps of hold to an output at FF: they gave each budget as the mean arrival without derates, for both sides, where the timer takes the reference register's early arrival for the min side and its late arrival for the max side.
+The worst setup from an input at SS is ``rc_out_ready``'s (16.4 ps), at the enables of the skid entry's clock gates (``u_egress/g_out[0].u_skid_icg``).
+The readback compared 641 to 645 port paths a corner in func and bist, 2,873 to 2,877 in shift and 33,533 to 33,537 in capture with the sign-off's timing facts; the largest difference was 0.00 ps in every mode and corner.
 
 Liberty models
 --------------
@@ -230,9 +230,8 @@ Each mode and corner has two models: ``woad_tpr_MODE_CORNER_late.lib`` for the t
 The readback reads them with ``read_liberty -max`` and ``read_liberty -min``; OpenSTA's ``define_scene`` takes the same pair as ``-liberty_max`` and ``-liberty_min`` (not tried).
 Both hold the same setup and hold checks at the inputs; the late model holds the late clock-to-output delay of each output, the early model the early one.
 
-Release 1.1's models, one a mode and corner, read 15 to 76 ps more slack than the netlist view in every class, hold included.
 OpenSTA's source of ``write_timing_model`` sets the SDC's derates aside while it measures, and writes one clock-to-output table an arc, from the late arrival, for setup and hold alike.
-With the derates removed from the constraints of both, the inputs' differences fell to at most 1.2 ps; the outputs' stayed at 5 to 22 ps.
+A model written so reads more slack than the netlist view in every class, hold included.
 
 ``flow/views_lib.tcl`` therefore keeps ``write_timing_model``'s pins, pin capacitances and arcs, and measures every value again on the netlist view with the mode's SDC view, derates included:
 
@@ -240,7 +239,7 @@ With the derates removed from the constraints of both, the inputs' differences f
 * an output's clock-to-output delay, late and early, from ``clk`` to the port with the SDC view's 5 fF load.
 
 The top counts each driver's delay into the model pin's capacitance; the netlist view counts it into the port's net with its parasitics, and the two differ.
-At SS, ``tst_bist_start``'s ``BUFx4_ASAP7_75t_R`` takes 29.5 ps into its net in the netlist view (late) and 18.2 ps into its 9.28 fF pin capacitance without derates.
+At SS, ``tst_bist_start``'s ``BUFx4_ASAP7_75t_R`` took 29.5 ps into its net in the netlist view (late) and 18.2 ps into its 9.28 fF pin capacitance without derates (run 12's views).
 The script therefore times the model as the readback does (the SDC view's clock, drivers, loads and derates), takes the top's driver delay at each input and at ``clk`` out of each arc, and shifts each clock-to-output table to the measured delay at the load where the top looks it up: the 5 fF plus the pin's own capacitance, which the top adds (4.92 fF for ``tst_scan_out[15]``).
 The measured values are written into copies of ``write_timing_model``'s model; the slope of each output table over load stays the driving cell's.
 
@@ -250,70 +249,27 @@ The top must:
 * keep its own derates and set 1.0 on the block's instance, ``-cell_delay`` and ``-cell_check``, since the arcs carry the block's derates;
 * drive each input with ``BUFx4_ASAP7_75t_R`` and load each output with 5 fF, as the budgets assume; the models are measured at that driver and load.
 
-The readback's figures (run 12's final database, the sign-off's timing facts with the capture constraints of release 1.2), the largest difference from the netlist view over every port path, release 1.1's model against the late and early models; 0.00 is under 0.005 ps:
+The readback's figures (run 15's final database, the sign-off's timing facts), the largest difference from the netlist view over every port path; 0.00 is under 0.005 ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode and corner
-     - Port paths
-     - Release 1.1's model (ps)
-     - Late and early models (ps)
-   * - func SS
+   * - Modes
+     - Port paths a corner
+     - Late and early models at SS, TT and FF (ps)
+   * - func, bist
      - 476
-     - 51.45
      - 0.00
-   * - bist SS
-     - 476
-     - 51.45
-     - 0.00
-   * - shift SS
+   * - shift, capture
      - 478
-     - 75.79
-     - 0.00
-   * - capture SS
-     - 478
-     - 51.45
-     - 0.00
-   * - func TT
-     - 476
-     - 38.68
-     - 0.00
-   * - bist TT
-     - 476
-     - 38.68
-     - 0.00
-   * - shift TT
-     - 478
-     - 52.79
-     - 0.00
-   * - capture TT
-     - 478
-     - 38.68
-     - 0.00
-   * - func FF
-     - 476
-     - 31.72
-     - 0.00
-   * - bist FF
-     - 476
-     - 31.72
-     - 0.00
-   * - shift FF
-     - 478
-     - 40.87
-     - 0.00
-   * - capture FF
-     - 478
-     - 31.72
      - 0.00
 
-The worst slack of every class (setup and hold from the inputs and to the outputs) now reads the netlist view's to 0.1 ps in every mode and corner, for example func SS: setup from inputs 92.0 ps, hold from inputs 13.6 ps, setup to outputs 54.0 ps, hold to outputs 75.8 ps (release 1.1's model: 122.0, 34.0, 94.2 and 111.5 ps).
-Capture's models count ``tst_scan_en``, whose constraints changed in release 1.2, so capture compares 478 port paths where release 1.1 compared 476.
+The worst slack of every class (setup and hold from the inputs and to the outputs) reads the netlist view's to 0.1 ps in every mode and corner; func SS: setup from inputs 16.4 ps, hold from inputs 23.3 ps, setup to outputs 96.5 ps, hold to outputs 85.3 ps.
+Shift's and capture's models count ``tst_scan_en``, so they compare two port paths more than func's.
 
 What remains:
 
-* Another driver at an input changes the top's driver delay into the pin's capacitance, but not the arc, which holds the difference between ``BUFx4_ASAP7_75t_R``'s delay into the port's net and into its pin capacitance (-0.5 to +10.5 ps at SS, -0.2 to +11.4 ps at FF; over 1 ps only at ``tst_bist_start``, ``tst_scan_in[2]``, ``tst_scan_in[4]``, ``tst_scan_in[15]`` and ``bm_tdata[32]`` to ``bm_tdata[36]``, func models).
+* Another driver at an input changes the top's driver delay into the pin's capacitance, but not the arc, which holds the difference between ``BUFx4_ASAP7_75t_R``'s delay into the port's net and into its pin capacitance (on run 12's views, -0.5 to +10.5 ps at SS and -0.2 to +11.4 ps at FF; over 1 ps only at ``tst_bist_start``, ``tst_scan_in[2]``, ``tst_scan_in[4]``, ``tst_scan_in[15]`` and ``bm_tdata[32]`` to ``bm_tdata[36]``, func models; not measured again on release 1.3).
 * Another load at an output moves along the table's slope, which is the driving cell's without derates and without the parasitics of the block's net.
 * The checks are scalars: the input's slew at the pin, which moves the block's first delays, is taken at the documented driver's.
 * The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` are ``write_timing_model``'s, without derates; the readback compares port slacks only.
@@ -382,15 +338,14 @@ The chains are stitched by location after placement; the chain report ``scan_cha
    * - 7, 15
      - 959
      - odd: each bit comes out inverted
-     - run 14 (release 1.2's flow)
+     - run 15
    * - the other 14
      - 958
      - even
-     - run 14 (release 1.2's flow)
+     - run 15
 
 The 15,330 scan flops (15,231 of the RTL and 99 spare flops) spread over the chains within 0.104%.
-Release 1.1 has no spares: chain 0 holds 951 flops (odd) and chains 1 to 15 hold 952 (even), 15,231 in all.
-``scripts/scan_flush`` shifted a pattern through all 16 chains of runs 11 and 12's final databases in shift mode at 10 ns and passed (runs 7 and 10 too).
+``scripts/scan_flush`` shifted a pattern through all 16 chains of run 15's final database in shift mode at 10 ns and passed.
 
 Scan chain view
 ---------------
@@ -421,16 +376,16 @@ The scan DEF names only the flops; the buffers on the chain paths (port buffers,
    * - 7, 15
      - 959
      - odd
-     - 26 each
-     - run 14 (release 1.2)
+     - 25 and 22
+     - run 15
    * - the other 14
      - 958
      - even
-     - 17 to 107
-     - run 14 (release 1.2)
+     - 25 to 92
+     - run 15
 
 No chain has an inverter.
-In shift, ``tst_scan_en`` at 1 reaches SE at 1 on all 15,330 scan flops, the 99 spare flops included, and opens all 1,139 clock gates; ``tst_mode`` is 1 (run 14).
+In shift, ``tst_scan_en`` at 1 reaches SE at 1 on all 15,330 scan flops, the 99 spare flops included, and opens all 1,116 clock gates; ``tst_mode`` is 1 (run 15).
 
 ``flow/views_scan_readback.py`` reads the view back into ``scan_readback.txt``:
 
@@ -447,7 +402,7 @@ OpenROAD's DEF reader stops on a chain without a partition, so the view gives ea
 Spare cells
 -----------
 
-From release 1.2 the block carries spare cells for a metal-only ECO (``doc/eco.rst``, Spare cells); release 1.1 has none.
+The block carries spare cells for a metal-only ECO (``doc/eco.rst``, Spare cells).
 
 * 99 clusters on a grid of about 34 by 25 um over the standard-cell area: the west strip, the three bank spines and the hub. Every register lies within 30 um (Manhattan) of a cluster's centre.
 * Each cluster: two NAND2, two NOR2, two inverters, AOI21, OAI21, AO21, OA211, XOR2, XNOR2, AO22, BUFx2, BUFx4f, the delay cells HB2 and HB4 (RVT), and one scan flop ``SDFHx1_ASAP7_75t_L``; 18 cells and 36 ties, 359.4 um2 in all, 0.297% of the core.
@@ -455,7 +410,7 @@ From release 1.2 the block carries spare cells for a metal-only ECO (``doc/eco.r
   ``spares.rpt`` of the flow lists each cluster's centre; the netlist, DEF, GDS and scan chain views carry every spare.
 * Every spare is placed ``FIRM``; the gates' inputs are tied low, each through its own tie, and their outputs are open.
 * The spare flops are scanned and clocked: each sits on an ungated clock leaf and on a scan chain, with only ``D`` tied, so the chains hold (15,231 + 99) / 16 flops, 958 or 959.
-  A test program for release 1.2 takes these lengths from the scan chain view of that release.
+  A test program takes these lengths from the scan chain view of its release.
 
 The spares lie inside the block, under its abstract's obstructions, so an ECO reaches them only in the block's own database: it frees a spare's inputs from their ties and wires the spare with the block's metal (``doc/eco.rst``, Procedure for a metal-only ECO).
 The top sees a changed block as new views of the same outline and pins.
@@ -469,6 +424,7 @@ All 19 macros are tested in parallel by March C- on solid and checkerboard backg
 
 ``tst_bist_done`` falls in the cycle after a request is accepted and rises when the results are final; ``tst_bist_fail`` is then the OR of the 19 fail bits.
 BIST_FAIL and BIST_RESULT0 to BIST_RESULT3 give each macro's fail bit and first failing row, in the order of the interface's BIST results table.
+Configuration reads are answered while BIST runs, so the read channel can poll STATUS; a response holds on ``rc_out`` while ``rc_out_ready`` is low (bench run ``bist_read``).
 
 .. list-table::
    :header-rows: 1
@@ -482,24 +438,24 @@ BIST_FAIL and BIST_RESULT0 to BIST_RESULT3 give each macro's fail bit and first 
      - 7,692
      - 7,691
      - all 19 clear
-     - sign-off ``bench``, runs 11 and 12
+     - sign-off ``bench``, run 15
    * - final routed, scan-inserted netlist, run ``test=bist``, from three random starts and all ones
      - 7,692
      - 7,691
      - all 19 clear
-     - sign-off ``gatesim``, runs 11 and 12
+     - sign-off ``gatesim``, run 15
    * - final netlist, ``scripts/bist_fault`` with ``clean.case``
      - 7,692
      - 7,691
      - all 19 clear
-     - own script, runs 11 and 12
+     - own script, run 15
    * - final netlist, ``scripts/bist_fault`` with one stuck cell planted in macro 9 (row 0x5a) or macro 18 (row 0xff)
      - 7,692
      - 7,691
      - the planted macro alone, at the planted row
-     - own script, runs 11 and 12
+     - own script, run 15
 
-The bound is 12,000 cycles.
+The bound is 12,000 cycles from a request taken in IDLE; a latched request, or one made during a run, starts its run when IDLE returns.
 The bench reads BIST_FAIL and all four result registers after each run and requires them to be zero; it counts from the first cycle with ``tst_bist_start`` high, or from the last beat of the packet, to the first cycle with ``tst_bist_done`` high.
 In gate simulation the sign-off holds ``tst_scan_en`` at 0, as its configuration's ``[[inserted]]`` entry says; the bench holds ``tst_scan_in`` at 0, and ``tst_mode`` at 0 except in the run that raises it on purpose to make every macro fail.
 
@@ -518,11 +474,11 @@ A different feed changes the figure.
      - Value
      - Source
    * - power in bist mode, TT, ``test=bist`` activity
-     - 137.1 mW, 95.5 mW of it in the 19 macros; 2.6 mW of leakage
-     - sign-off ``power``, runs 11 and 12
+     - 137.2 mW
+     - sign-off ``power``, run 15
    * - static IR drop, bist mode
-     - 0.887% on VDD (6.21 mV), 0.914% on VSS (6.40 mV), against 2%; worst at ``clkfeed_1_0_south_1``
-     - sign-off ``ir``, runs 11 and 12
+     - 0.905% on VDD (6.33 mV), 0.958% on VSS (6.71 mV), against 2%; worst at ``clktrunk_1``
+     - sign-off ``ir``, run 15
 
 Each macro is counted at 5 mW in bist mode: the macro's Liberty gives about 3 mW at 943 ps, and the sign-off adds 2 mW to each.
 The block's drop adds to the chip's own, so the 2% limit is the block's share.
@@ -541,10 +497,10 @@ These figures rest on it and are estimates:
 Open items
 ----------
 
-Run 12's sign-off (``make signoff`` at commit 7999f74) passes every check: SIGNOFF PASS, 29 checks passed, ``signoff/pending`` empty.
+Run 15's sign-off (``make signoff``) passes every check: SIGNOFF PASS, 29 checks passed, ``signoff/pending`` empty.
 What the top should know:
 
-* Setup at SS is met by 0.9 ps and hold at FF by 1.7 ps.
+* Setup at SS is met by 2.3 ps and hold at FF by 3.4 ps.
 * The late and early Liberty models reproduce the netlist view's port slacks at the budgets' driver and load; with another driver or load, time the ports with the netlist, SPEF and SDC views (Liberty models, above).
-* The DRC of the whole sign-off judged 252 of the die's 1,260 windows; further draws are recorded in run 12's record.
+* The DRC of the whole sign-off judged 252 of the die's 1,260 windows; no further draw has run on release 1.3.
 * The kit has no LVS deck: the sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.

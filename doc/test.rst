@@ -48,7 +48,7 @@ The number of sub-columns is even, so each chain starts and ends at the south ed
 SI of the first flop is on the net of ``tst_scan_in[i]``, SI of each next flop on the QN net of the one before, and the QN net of the last flop drives the output buffer of ``tst_scan_out[i]``.
 
 From release 1.2 the stitch stage also takes the 99 spare flops (``doc/eco.rst``, Spare cells).
-On release 1.2's flow (run 14) it stitched 15,330 scan flops, 15,231 of the RTL and 99 spares, into these lengths (``build/woad_tpr/scan_chains.rpt``):
+On release 1.3 (run 15), as on release 1.2 (run 14), it stitched 15,330 scan flops, 15,231 of the RTL and 99 spares, into these lengths (``build/woad_tpr/scan_chains.rpt``):
 
 .. list-table::
    :header-rows: 1
