@@ -196,7 +196,7 @@ Rehearsal
 ---------
 
 ``make trial`` runs ``flow/eco_trial.tcl`` on a copy of the final database; ``make trial_signoff`` runs the trial's sign-off (``signoff/eco_trial.toml``) after its two bad cases.
-The script names release 1.2's cells and nets, so it runs on release 1.2's final database, built at commit 7c27581 (tag ``v1.2``); on another layout it stops with an error where a named cell, pin or net is missing or is not what the script expects.
+The script names release 1.2's cells and nets, so it runs on release 1.2's final database, recorded at commit 7c27581; on another layout it stops with an error where a named cell, pin or net is missing or is not what the script expects.
 Neither target is part of ``make``, ``make ci`` or a release.
 The trial keeps function (design review DR-19) and is not released:
 

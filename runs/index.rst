@@ -144,10 +144,20 @@ Runs
      - 0
      - 0 violations (sign-off drc on 252 of 1,260 windows), routing and lvs pass
      - 11,301.4 routed
+   * - 15
+     - a1b7132 (flow and RTL), 550b117 (sign-off)
+     - every stage rebuilt from an empty build folder with the egress mend, the spares, a three-round ECO and the flavour ECO; views, the whole sign-off and the release run; SIGNOFF PASS; record ``r15_release_1_3.rst``
+     - +2.3 slow (sign-off, every mode)
+     - 0
+     - +6.3 slow, +3.4 fast (sign-off, every mode)
+     - 0
+     - 0 violations (sign-off drc on 252 of 1,260 windows), routing and lvs pass
+     - 11,294.0 routed
 
 Release 1.0 is run 11; its release run is recorded in ``release_1_0.rst``.
 Release 1.1 is run 12, recorded in ``r12_release_1_1.rst``.
 Run 13 is the first build of release 1.2's flow, with spare cells; it is not a release.
 Release 1.2 is run 14, recorded in ``r14_release_1_2.rst``.
+Release 1.3 is run 15, recorded in ``r15_release_1_3.rst``.
 
 WNS and TNS are setup figures at the slow corner; runs 1 to 3 have an ideal clock.
