@@ -14,7 +14,7 @@ The metal-only trial's script names release 1.2's cells and stays at commit 7c27
 What was run
 ------------
 
-#. A new checkout of the repository, with ``build/`` a link to an empty folder under ``/var/cache``.
+#. A new checkout of the repository, with ``build/`` a link to an empty folder outside it.
 #. ``make final THREADS=12`` with the RTL of commit a1b7132 in the working tree (the commit followed while synthesis ran; later commits change no flow input): every stage from synthesis to the GDS at 12 threads.
    Synthesis to the repaired tree in 1,132 s, route 3,267 s, ECO 4,876 s, flavour ECO 624 s.
 #. ``make signoff THREADS=6``: ``scripts/xcheck``, ``scripts/scan_flush`` and ``scripts/clock_report``, then ``signoff run signoff/woad_tpr.toml -j 6 --record --out build/signoff/full``.
@@ -56,7 +56,8 @@ The flavour ECO
 * The report's flow-SDC lines read setup +2.3 ps at SS before and -1,318.6 ps after, in the stage's own session.
   Fresh sessions on the stage's database read +2.3 ps: the stage's sign-off mode sessions, ``route_timing.rpt`` on ``final.odb``, and the sign-off.
   A session that loads ``7_eco.odb`` and swaps the one flop alone reads +2.3 ps after the swap too.
-  The in-session figure is wrong and its cause is not found; the stage's guards read the same session's timing.
+  The in-session figure is wrong and its cause is not found.
+  The stage's guards read the same session's timing during the swaps and reject a swap that adds a violating endpoint; they kept every swap, which points to a fault after the swaps (not checked further).
 
 Final database
 --------------
