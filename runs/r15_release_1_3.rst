@@ -21,7 +21,7 @@ What was run
 #. ``signoff run signoff/woad_tpr.toml -j 6 --release --out build/signoff/release``, started 13 minutes after the ``--record`` run.
 #. ``make views`` beside the sign-off runs, its readback on the ``--record`` run's timing facts.
 #. ``scripts/bist_fault -n build/woad_tpr/final.v`` with the clean and planted cases.
-#. ``signoff run signoff/woad_tpr.toml --only lock,design,bench,coverage,mutants,faults`` after the mend, and ``bash .ci/run`` in a clean clone of commit 550b117 with an empty HOME: ``CI PASS make ci``.
+#. ``signoff run signoff/woad_tpr.toml --only lock,design,bench,coverage,mutants,faults`` after the mend, and ``bash .ci/run`` in clean clones of commits 550b117 and 3a837ed with an empty HOME: ``CI PASS make ci`` each time; later commits change only the README, documents and run records.
 
 The flow
 --------
