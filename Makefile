@@ -424,6 +424,7 @@ ci:
 	python3 -m pytest -q -p no:cacheprovider model
 	python3 model/gen_cases.py --check
 	scripts/xcheck
+	scripts/bench_lanes -j $(THREADS)
 	scripts/bist_fault -d build/bist_fault
 	! scripts/bist_fault -d build/bist_fault_bad tests/cases/bist_fault/bad_row.case
 	python3 flow/congestion_map.py tests/cases/congestion/good.def $(TECH_LEF) build/congestion_case.png build/congestion_case.txt
@@ -442,6 +443,7 @@ ci:
 signoff: final
 	status=0; \
 	scripts/xcheck || status=1; \
+	scripts/bench_lanes -j $(THREADS) || status=1; \
 	scripts/scan_flush $(BUILD_DIR)/final.odb || status=1; \
 	scripts/clock_report $(BUILD_DIR)/final.odb $(BUILD_DIR)/final_clock.rpt $(BUILD_DIR)/final.spef || status=1; \
 	signoff run signoff/woad_tpr.toml -j $(THREADS) --record --out build/signoff/full || status=1; \

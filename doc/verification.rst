@@ -124,6 +124,48 @@ Runs
        In a BIST by packet, a read whose header is stalled for at least 6 cycles, then a read whose data beat is stalled for 6 cycles after its header is transferred.
      - ``rc_out`` holds every stalled beat (the hold monitor of every run), the first read returns IDLE and the other two BIST, no data beat is taken while stalled, both runs end with STATUS BIST done.
 
+Other lane counts
+-----------------
+
+The sign-off's bench stands ``woad_tpr`` once, with its ``LANES`` of 16.
+Its coverage and mutants count only the code that 16 lanes switch on.
+``scripts/bench_lanes`` runs the twelve runs of ``design.json`` on ``woad_tpr`` built with ``LANES`` 32 and 64, so the code of two lane groups a word and of one (among it the 8-cycle phase drain of ``tpr_seq``) is simulated there.
+
+* It copies the bench into ``build/bench_lanes/lanes_N/`` with its one instance line of ``dut`` changed to set ``LANES``.
+* Verilator builds the copy with the RTL files of ``design.json``, ``tb/models/fakeram7_256x256.v`` and ``tb/models/icg_behavioural.v``.
+  The last is the function of the clock-gate cell, since the kit's model of that cell uses a UDP and timing checks that Verilator does not build.
+* Each run starts from the project's root with ``+verilator+seed+1``, its plusargs and ``+period_ns=0.943``, and has 120 s.
+* A run passes when it exits with 0, prints no ``BENCH FAIL``, ``%Error`` or failed assertion, and its last line other than Verilator's own is ``BENCH PASS``.
+  Every ID read must show the ``LANES`` built, and at each count some run reads it.
+* The script fails on a missing tool or file, a compile error, a run over its time, or a bench without exactly one instance line ``woad_tpr dut (``.
+
+``make ci`` and ``make signoff`` run it.
+On the current RTL all 24 runs pass, in 69 s with ``-j 8`` including the two builds.
+The figures they print are those of the pipeline document, section Cycle budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``prior_latency_cycles``
+     - ``iteration_cycles``
+     - ``sector_cycles``
+     - ``bist_cycles``
+   * - 32
+     - 1,048
+     - 2,048
+     - 2,048
+     - 7,692
+   * - 64
+     - 543
+     - 1,040
+     - 2,048
+     - 7,692
+
+The sign-off fault ``tests/faults/drain_start.patch`` loads the drain count of ``tpr_seq`` in every cycle but the one that starts the drain.
+At 64 lanes the drain then never ends, and ``bench_lanes`` fails at run ``main``: "pass 1: last prior beat not seen within 30000 cycles".
+At 16 and 32 lanes the patch changes nothing, since they build no drain.
+
 Failing BIST run
 ----------------
 
@@ -305,4 +347,7 @@ Limits
 * The bench plants no memory fault itself; the sign-off fault patches do, and ``bist`` fails on each.
   Its only failing BIST run loses operations to ``tst_mode``, so every macro fails at the same row (255).
 * The scan ports and ``tst_scan_en`` are not exercised, and ``tst_mode`` only during BIST.
+* The sign-off's mutants are drawn at 16 lanes only.
+  No mutant has been drawn in the code that only 32 or 64 lanes build; ``scripts/bench_lanes`` runs it, and one planted fault there (``drain_start``) fails the script.
+  Line and branch coverage of that code has not been measured.
 * The ingress takes a header-only packet every second cycle, so saturating the bad-packet and LLR length counters takes about 262,000 cycles of ``errors``.

@@ -51,3 +51,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/idle_bank_cell.patch"
 fails = "bench"
+
+# the sign-off's bench builds 16 lanes, which build no phase drain
+[[fault]]
+patch = "tests/faults/drain_start.patch"
+command = "scripts/bench_lanes"
+says = "BENCH LANES FAIL: LANES 64"

@@ -74,16 +74,17 @@ The tools needed are OpenROAD, Yosys, Verilator, Icarus Verilog 13, KLayout, Ope
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test: model tests, case check, four-state reset check, BIST planted-fault cases on RTL, congestion-map and placement-picture cases, `signoff --only lock,design,bench,coverage,mutants,faults`, the flow through the scan order stage with the floorplan and scan order checks and their planted faults, and `signoff --early` on the placed database |
+| `make ci` | the test: model tests, case check, four-state reset check, the bench at LANES 32 and 64, BIST planted-fault cases on RTL, congestion-map and placement-picture cases, `signoff --only lock,design,bench,coverage,mutants,faults`, the flow through the scan order stage with the floorplan and scan order checks and their planted faults, and `signoff --early` on the placed database |
 | `make` | every stage to the GDS, the whole sign-off and the hand-off views: synthesis, floorplan, grid, scan swap, global placement, spare cells, scan stitching and placement, clock tree, scan order and its check, repair, routing, the routed-database ECO, the flavour ECO, fill, routed timing, GDS, congestion map, placement picture, checks, views |
 | `make synth floorplan pdn scan_swap global_place spares place tree scan_order cts route eco vt_eco fill gds` | one stage at a time; each saves its database in `build/woad_tpr` and is redone only when its inputs' content changes; `ECO_ROUTE=incremental` makes the ECO stage route only the nets it changed, with the clock nets held |
 | `make views` | GDS, LEF with open pins, netlist, SPEF, Liberty and SDC per mode and corner, scan chain view, and their readback against `make signoff`'s timing facts, in `build/woad_tpr/views`; `VIEWS_DB=FOLDER` for another database |
 | `make drc_draws` | further draws of the sign-off's DRC windows (`DRC_SEEDS`, default 1 to 10) and the distinct windows that they and the whole sign-off judged (`scripts/drc_windows`) |
 | `scripts/bist_fault [-n NETLIST]` | BIST with a planted macro fault, on RTL or a netlist |
+| `scripts/bench_lanes [-j JOBS] [LANES ...]` | every run of the bench on `woad_tpr` built with LANES 32 and 64 (or those given), which the sign-off's bench, at 16, does not build |
 | `make trial`, `make trial_signoff` | the metal-only trial on a copy of the final database (`flow/eco_trial.tcl`), and its sign-off (`signoff/eco_trial.toml`) after its two bad cases; the script names release 1.2's cells, so both run at commit 7c27581 on release 1.2's database, and neither is part of `make`, `make ci` or a release |
 | `scripts/check_spares DATABASE` | the spare clusters' count, places, kinds, ties and reach; utilisation with and without them; the spares an ECO took |
 | `scripts/pin_table DATABASE doc/interface.rst` | the pin tables of the interface document |
-| `make signoff` | `make final`, the four-state reset check, the scan flush, the clock report on the extracted database, and the whole `signoff run --record` |
+| `make signoff` | `make final`, the four-state reset check, the bench at LANES 32 and 64, the scan flush, the clock report on the extracted database, and the whole `signoff run --record` |
 | `python3 model/gen_cases.py` | writes the bench's cases into `tests/cases` |
 
 `.ci/run` installs what the test needs and calls `make ci`.
@@ -113,6 +114,7 @@ Closed on run 15 (release 1.3, flow of commit a1b7132), by sign-off unless named
 - spare cells: 99 clusters of 18 cells after global placement, each input on its own tie, `FIRM`; 0.297% of the core; every register within 28.08 um of a cluster; the west strip's clusters in its group; the spare flops scanned and on ungated leaves. `scripts/check_spares` passes on the final database and fails its three bad cases (`make check`).
 - the clock: the flavour ECO (`flow/vt_eco.tcl`: 15 clock cells and one flop swapped, no wire or place changed, `flow/check_vt_eco.tcl`) took the ECO's 88.7 ps of FF skew and 84.7 ps of TT skew within 80 ps.
 - the project's scripts on the final database: utilisation with and without the spares, SLVT share, floorplan check with the west-strip fence, spare check, scan order check, scan flush of all 16 chains, four-state reset check, clock report (insertion at most 335.8 ps and skew at most 73.9 ps at SS, TT and FF, the spare flops among the sinks), BIST with planted faults on the final netlist (`scripts/bist_fault -n`, 3 cases).
+- the bench at LANES 32 and 64 (`scripts/bench_lanes`): all twelve runs pass at each; it fails on the sign-off fault `drain_start`, which changes only the 64-lane phase drain of `tpr_seq`.
 - the views: the SDC views' port slacks equal the sign-off's and the late and early Liberty models' equal the netlist view's, 0.00 ps on every compared path, mode and corner; the scan chain view with the spare flops read back against the scan flush and the chain report.
 
 Open or thin:
@@ -123,5 +125,6 @@ Open or thin:
 - the incremental ECO route (`ECO_ROUTE=incremental`) has not completed on a database with spares. Its DRT-1231 comes from wire ends that the router leaves on flop pins off their access points (`doc/eco.rst`, The ECO route); the flow's closure ECO is a whole route.
 - DRC: the sign-off judged 252 of the die's 1,260 windows; `make drc_draws` and its ten further draws have not run on release 1.3.
 - the stages' stamps hold absolute paths.
+- the sign-off's coverage and mutants count only the code that LANES 16 builds. The code that only 32 and 64 lanes build runs in `scripts/bench_lanes`, with one planted fault; no mutant has been drawn in it and its coverage has not been measured.
 
 `signoff/pending` is empty.
